@@ -1,0 +1,154 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and their tests
+.. ============================================================================
+
+=============================
+Uhuru-SYNC design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before any RTL was written, and a second
+set of cases was worked through the plan afterwards. Each finding below gives the failing
+case, its severity, the fix and the test or run that covers it. A state of "open" means the
+covering test or run has not yet passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - A notch of faded tones makes the unwrapped phase slip by a turn (26% of trials for
+       two faded tones at 1000 units a tone and 300 units of noise)
+     - high
+     - The reference angle coasts across faded tones; a faded tone adds only the slope and
+       has zero weight
+     - ``model/test_model.py`` notch tests; bench ``fades``
+     - open
+   * - DR-2
+     - A slope near half a turn flips later steps by a turn
+     - high
+     - The unwrapped step uses a non-wrapping copy of the slope, outside the loop
+     - ``model/test_model.py`` slope tests; bench ``slopes``
+     - open
+   * - DR-3
+     - An 18-bit phase ramp leaves 64 units of error at tone 511
+     - high
+     - 26-bit ramp with 10 fraction bits; slope with 10 fraction bits, 8 in the record
+     - ``model/test_model.py`` residual on noiseless ramps
+     - open
+   * - DR-4
+     - A correction or fit takes another measurement's line or settings
+     - high
+     - A context for each buffer set, the only source for fit, phasor and output;
+       settings sampled at the first beat
+     - bench ``backpressure`` and ``csr`` (mid-measurement settings)
+     - open
+   * - DR-5
+     - The fit-record FIFO loses a record under backpressure
+     - high
+     - An entry is reserved at each accepted first beat
+     - bench ``backpressure``
+     - open
+   * - DR-6
+     - Counters on ``axi_clk`` miss one-cycle core events
+     - medium
+     - Counters count on ``core_clk``; ``csr`` reads them
+     - bench ``csr``
+     - open
+   * - DR-7
+     - ``s_axis_tready`` formed from input ports misses timing
+     - high
+     - ``s_axis_tready`` from one flop; next value from registered state and TLAST only
+     - signoff ``timing`` (no port-to-port path)
+     - open
+   * - DR-8
+     - The fit's latency had no margin with one shared multiplier
+     - high
+     - Each chain's multiplier forms D and Nc; reciprocals back to back; solver budget
+       30 cycles
+     - bench ``workload`` figures ``fit_cycles`` and ``latency_cycles``
+     - open
+   * - DR-9
+     - The drop judged from an ideal M9 hides 1.5 to 3.2% of bump-to-strap drop
+     - high
+     - Drop judged from bumps at 50 um pitch per rail (``[power] sources``)
+     - signoff ``ir``
+     - open
+   * - DR-10
+     - The band between the macro rows was over-full (about 80% final)
+     - medium
+     - The band holds only the correction lanes; final density at most 60% by region
+     - ``scripts/check_floorplan.py`` density by region; global-route overflow
+     - open
+   * - DR-11
+     - The size was estimated before scan and repair
+     - medium
+     - Estimate in placed cells; ``PHASOR_W`` set nearest 50,000 placed; outline fixed at
+       RTL freeze
+     - cell counts by unit at synthesis and placement (README)
+     - open
+   * - DR-12
+     - The cell ceiling and the throughput goal are loose
+     - low
+     - Ceiling kept at twice the estimate; workload run fixed to one session back to back
+     - bench ``workload``
+     - open
+   * - R2-1
+     - The plan's latency budget adds up to 80 cycles against the limit of 72
+     - high
+     - Solver budget cut to 30 cycles; the workload run fails when ``latency_cycles``
+       exceeds 72
+     - bench ``workload``
+     - open
+   * - R2-2
+     - A new measurement overwrites the context that the previous one's last tones still use
+     - high
+     - Each tone carries its session and last flag down the correction pipeline
+     - bench ``backpressure``
+     - open
+   * - R2-3
+     - Chains unwrap a slope near half a turn on opposite branches and the joint fit averages
+       them to zero
+     - high
+     - Every chain is seeded from one step measured on the reference chain
+     - ``model/test_model.py`` case (a); bench ``slopes``
+     - open
+   * - R2-4
+     - A notch early in a session's first measurement makes the phase slip (slope still
+       converging from a default of 0)
+     - high
+     - A session without a fit is seeded from the first measured step
+     - ``model/test_model.py`` case (b); bench ``fades``
+     - open
+   * - R2-5
+     - With tone 0 faded, the first update uses the previous measurement's phase
+     - high
+     - A chain starts at its first unfaded tone: r and phi loaded, no slope update
+     - ``model/test_model.py`` case (c); bench ``fades``
+     - open
+
+2. Notes carried into the design
+================================
+
+The points below came with the review and are handled as stated.
+
+* The kit's ``fakeram_256x64`` Verilog ORs writes into the old word. The bench uses a correct
+  model of the same ports.
+* A session clear wins over a fit in flight. The session read-back takes a snapshot, so a
+  57-bit entry is never read torn.
+* A mid-packet reset, a missing TLAST and a TUSER change mid-packet have the behaviour of
+  ``doc/specification.rst`` section 6 and are covered by the bench runs ``reset`` and
+  ``lengths``.
+* Rounding applies once to each sum of two products.
+* Each lane's clock gate stays open while tones remain in its pipeline.
+* The intercept's turn bits wrap. The record is modular.
+* The reserved M7 tracks line up with the SoC's only if the block is placed unmirrored at a
+  multiple of 0.192 um (``doc/integration.rst``).

@@ -1,0 +1,91 @@
+# ============================================================================
+# config.mk : ORFS design settings for uhuru_sync in ASAP7
+# ============================================================================
+# Read by the ORFS Makefile through DESIGN_CONFIG; flow/run.sh sets WORK_HOME,
+# NUM_CORES and DONT_USE_CELLS on make's command line.
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export FLOW_VARIANT ?= base
+export WORK_HOME    ?= /var/cache/uhuru_build/flow
+
+export DESIGN_NAME     = uhuru_sync
+export DESIGN_NICKNAME = uhuru_sync
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE           = $(FLOW_DIR)/uhuru_sync.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Synthesis maps for the slow corner. LVT comes first, so flops, ties and
+# clock buffers are LVT; SLVT is left to the sizer (at most 32% of cells).
+export CORNER       = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# The stock FAx1/HAxp5 adder map and ABC inside 'synth' both gave slow
+# carry chains at this size; ABC then maps once with the speed script.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# The largest inferred memories are constant tables (sine/cosine and
+# reciprocal seeds, up to 256 x 24 bits) that map to logic, not to flops.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Flops from the LVT view only
+export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Corners: setup at SS, hold at SS and FF
+# ----------------------------------------------------------------------------
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline comes from flow/size_die.tcl after synthesis until RTL freeze;
+# a committed flow/die_area.mk then fixes it.
+export UHURU_SIZE_FILE ?= $(if $(wildcard $(FLOW_DIR)/die_area.mk),$(FLOW_DIR)/die_area.mk,$(WORK_HOME)/$(FLOW_VARIANT)_die_area.mk)
+-include $(UHURU_SIZE_FILE)
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/m7_reserve.tcl
+
+# Signals on M2 to M7; M8 and M9 carry the SoC grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so the SDC is read again in
+# POST_CTS_TCL before repair; the stock repair after the tree is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export UHURU_SDC              = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : drive ORFS for uhuru_sync into the build folder
+# ============================================================================
+# Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
+#   STAGE: synth, size, floorplan, place, report, check, all (synth to check),
+#          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
+# WORK_HOME defaults to /var/cache/uhuru_build/flow; FLOW_VARIANT to base.
+
+set -euo pipefail
+
+flow_dir=$(cd "$(dirname "$0")" && pwd)
+project_dir=$(dirname "$flow_dir")
+stage=${1:?usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]}
+shift
+
+export WORK_HOME=${WORK_HOME:-/var/cache/uhuru_build/flow}
+export FLOW_VARIANT=${FLOW_VARIANT:-base}
+for arg in "$@"; do
+    case $arg in
+        FLOW_VARIANT=*) export FLOW_VARIANT=${arg#FLOW_VARIANT=} ;;
+        WORK_HOME=*)    export WORK_HOME=${arg#WORK_HOME=} ;;
+    esac
+done
+mkdir -p "$WORK_HOME"
+
+# Eight threads for every tool of the flow unless NUM_CORES says fewer
+num_cores=${NUM_CORES:-8}
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on make's
+# command line. DFFHQx4 has no scan twin; SLVT flops and latches are kept out
+# so that every sequential cell stays LVT.
+dont_use="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL"
+
+orfs() {
+    make -C "$FLOW_HOME" \
+        DESIGN_CONFIG="$flow_dir/config.mk" \
+        WORK_HOME="$WORK_HOME" \
+        FLOW_VARIANT="$FLOW_VARIANT" \
+        NUM_CORES=$num_cores \
+        DONT_USE_CELLS="$dont_use" \
+        "$@"
+}
+
+# One of the project's own openroad scripts, with the flow's environment
+run_tcl() {
+    local script=$1
+    local log=$2
+    shift 2
+    orfs run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM="$log" "$@"
+}
+
+case $stage in
+    synth)
+        orfs synth "$@"
+        run_tcl "$flow_dir/report_synth.tcl" 1_uhuru_report "$@"
+        ;;
+    size)
+        run_tcl "$flow_dir/size_die.tcl" 1_uhuru_size "$@"
+        ;;
+    floorplan)
+        orfs floorplan "$@"
+        ;;
+    place)
+        orfs place "$@"
+        ;;
+    report)
+        run_tcl "$flow_dir/report_place.tcl" 3_uhuru_report "$@"
+        ;;
+    check)
+        run_tcl "$project_dir/scripts/check_floorplan.tcl" 3_uhuru_check "$@"
+        ;;
+    all)
+        "$0" synth "$@"
+        if [ ! -f "$flow_dir/die_area.mk" ]; then
+            "$0" size "$@"
+        fi
+        "$0" floorplan "$@"
+        "$0" place "$@"
+        "$0" report "$@"
+        "$0" check "$@"
+        ;;
+    *)
+        orfs "$stage" "$@"
+        ;;
+esac

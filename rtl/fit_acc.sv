@@ -1,0 +1,308 @@
+// ============================================================================
+// fit_acc.sv : per-chain fit sums and cross products
+// ============================================================================
+// Accumulates S0, S1, S2, P0, P1 at one tone a cycle, then forms D and Nc on
+// the same multipliers. Latency: done 11 cycles after the last tone's in_valid.
+
+module fit_acc (
+  input  logic               core_clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // tone in, one chain
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_last,
+  input  logic [8:0]         in_k,
+  input  logic [5:0]         in_weight,
+  input  logic signed [27:0] in_phi,
+
+  // sums and cross products, held until the next measurement's first tone
+  output logic               done,
+  output logic [14:0]        s0,
+  output logic [22:0]        s1,
+  output logic signed [42:0] p0,
+  output logic [46:0]        d,
+  output logic signed [67:0] nc
+);
+
+  // Cross-product schedule
+  // D = S0 S2 - S1 S1 and Nc = S0 P1 - S1 P0 are split into partial products
+  // that fit the tone multipliers: wide u15 x s28, narrow u8 x s28 and
+  // short u15 x u9. S1 = S1[14:0] + S1[22:15] 2^15, and S2, P0, P1 are split
+  // at bit 27. Step, multiplier, operands, accumulation:
+  //   0  wide    S0       x S2[26:0]    D  =   p
+  //      narrow  S1[22:15] x P0[26:0]   Nc =  -p 2^15
+  //   1  wide    S0       x P1[26:0]    Nc +=  p
+  //      short   S0       x S2[31:27]   D  +=  p 2^27
+  //   2  wide    S0       x P1[51:27]   Nc +=  p 2^27
+  //      narrow  S1[22:15] x S1         D  -=  p 2^15
+  //   3  wide    S1[14:0] x S1          D  -=  p
+  //      narrow  S1[22:15] x P0[42:27]  Nc -=  p 2^42
+  //   4  wide    S1[14:0] x P0[26:0]    Nc -=  p
+  //   5  wide    S1[14:0] x P0[42:27]   Nc -=  p 2^27
+  localparam logic [2:0] LAST_STEP = 3'd5;
+
+  // ==========================================================================
+  // Control, free clock
+  // ==========================================================================
+  logic       tone_a_q;
+  logic       first_a_q;
+  logic       last_a_q;
+  logic       tone_b_q;
+  logic       first_b_q;
+  logic       last_b_q;
+  logic       issue_q;
+  logic [2:0] issue_step_q;
+  logic       post_a_q;
+  logic [2:0] step_a_q;
+  logic       post_b_q;
+  logic [2:0] step_b_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tone_a_q     <= 1'b0;
+      first_a_q    <= 1'b0;
+      last_a_q     <= 1'b0;
+      tone_b_q     <= 1'b0;
+      first_b_q    <= 1'b0;
+      last_b_q     <= 1'b0;
+      issue_q      <= 1'b0;
+      issue_step_q <= '0;
+      post_a_q     <= 1'b0;
+      step_a_q     <= '0;
+      post_b_q     <= 1'b0;
+      step_b_q     <= '0;
+      done         <= 1'b0;
+    end else begin
+      tone_a_q  <= in_valid;
+      first_a_q <= in_valid & in_first;
+      last_a_q  <= in_valid & in_last;
+      tone_b_q  <= tone_a_q;
+      first_b_q <= first_a_q;
+      last_b_q  <= last_a_q;
+
+      if (tone_b_q && last_b_q) begin
+        issue_q      <= 1'b1;
+        issue_step_q <= '0;
+      end else if (issue_q) begin
+        issue_q      <= issue_step_q != LAST_STEP;
+        issue_step_q <= issue_step_q + 3'd1;
+      end
+
+      post_a_q <= issue_q;
+      step_a_q <= issue_step_q;
+      post_b_q <= post_a_q;
+      step_b_q <= step_a_q;
+      done     <= post_b_q && step_b_q == LAST_STEP;
+    end
+  end
+
+  // Clock gate for every datapath register below
+  logic acc_clk;
+  logic acc_enable;
+
+  assign acc_enable = in_valid | tone_a_q | tone_b_q | issue_q | post_a_q | post_b_q;
+
+  clock_gate u_clock_gate (
+    .clk_in      (core_clk),
+    .enable      (acc_enable),
+    .test_enable (scan_en),
+    .clk_out     (acc_clk)
+  );
+
+  // ==========================================================================
+  // Operand stage
+  // ==========================================================================
+  logic [31:0]        s2;
+  logic signed [51:0] p1;
+
+  logic [14:0]        wide_a;
+  logic signed [27:0] wide_b;
+  logic [7:0]         narrow_a;
+  logic signed [27:0] narrow_b;
+  logic [8:0]         short_b;
+
+  logic signed [27:0] s2_low;
+  logic signed [27:0] p0_low;
+  logic signed [27:0] p0_high;
+  logic signed [27:0] p1_low;
+  logic signed [27:0] p1_high;
+  logic signed [27:0] s1_whole;
+
+  always_comb begin
+    s2_low   = {1'b0, s2[26:0]};
+    p0_low   = {1'b0, p0[26:0]};
+    p0_high  = 28'($signed(p0[42:27]));
+    p1_low   = {1'b0, p1[26:0]};
+    p1_high  = 28'($signed(p1[51:27]));
+    s1_whole = {5'b0, s1};
+
+    wide_a   = 15'(in_weight * in_k);
+    wide_b   = in_phi;
+    narrow_a = {2'b0, in_weight};
+    narrow_b = in_phi;
+    short_b  = in_k;
+
+    if (issue_q) begin
+      narrow_a = s1[22:15];
+      short_b  = {4'b0, s2[31:27]};
+      case (issue_step_q)
+        3'd0: begin
+          wide_a   = s0;
+          wide_b   = s2_low;
+          narrow_b = p0_low;
+        end
+        3'd1: begin
+          wide_a   = s0;
+          wide_b   = p1_low;
+        end
+        3'd2: begin
+          wide_a   = s0;
+          wide_b   = p1_high;
+          narrow_b = s1_whole;
+        end
+        3'd3: begin
+          wide_a   = s1[14:0];
+          wide_b   = s1_whole;
+          narrow_b = p0_high;
+        end
+        3'd4: begin
+          wide_a   = s1[14:0];
+          wide_b   = p0_low;
+        end
+        default: begin
+          wide_a   = s1[14:0];
+          wide_b   = p0_high;
+        end
+      endcase
+    end
+  end
+
+  logic [14:0]        wide_a_q;
+  logic signed [27:0] wide_b_q;
+  logic [7:0]         narrow_a_q;
+  logic signed [27:0] narrow_b_q;
+  logic [8:0]         short_b_q;
+
+  always_ff @(posedge acc_clk) begin
+    wide_a_q   <= wide_a;
+    wide_b_q   <= wide_b;
+    narrow_a_q <= narrow_a;
+    narrow_b_q <= narrow_b;
+    short_b_q  <= short_b;
+  end
+
+  // ==========================================================================
+  // Multiplier stage
+  // ==========================================================================
+  logic signed [42:0] wide_product;
+  logic signed [35:0] narrow_product;
+  logic [23:0]        short_product;
+
+  always_comb begin
+    wide_product   = 43'($signed({1'b0, wide_a_q}) * wide_b_q);
+    narrow_product = 36'($signed({1'b0, narrow_a_q}) * narrow_b_q);
+    short_product  = wide_a_q * short_b_q;
+  end
+
+  logic signed [42:0] wide_product_q;
+  logic signed [35:0] narrow_product_q;
+  logic [23:0]        short_product_q;
+  logic [5:0]         weight_b_q;
+  logic [14:0]        weight_k_b_q;
+
+  always_ff @(posedge acc_clk) begin
+    wide_product_q   <= wide_product;
+    narrow_product_q <= narrow_product;
+    short_product_q  <= short_product;
+    weight_b_q       <= narrow_a_q[5:0];
+    weight_k_b_q     <= wide_a_q;
+  end
+
+  // ==========================================================================
+  // Sums over the measurement
+  // ==========================================================================
+  // S0 = sum w, S1 = sum w k, S2 = sum w k^2, P0 = sum w phi, P1 = sum w k phi
+  always_ff @(posedge acc_clk) begin
+    if (tone_b_q) begin
+      if (first_b_q) begin
+        s0 <= 15'(weight_b_q);
+        s1 <= 23'(weight_k_b_q);
+        s2 <= 32'(short_product_q);
+        p0 <= 43'(narrow_product_q);
+        p1 <= 52'(wide_product_q);
+      end else begin
+        s0 <= s0 + 15'(weight_b_q);
+        s1 <= s1 + 23'(weight_k_b_q);
+        s2 <= s2 + 32'(short_product_q);
+        p0 <= p0 + 43'(narrow_product_q);
+        p1 <= p1 + 52'(wide_product_q);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cross products
+  // ==========================================================================
+  logic [46:0] d_term;
+  logic        d_subtract;
+  logic [67:0] nc_term;
+  logic        nc_subtract;
+  logic [46:0] d_base;
+  logic [67:0] nc_base;
+  logic [47:0] d_sum;
+  logic [68:0] nc_sum;
+
+  always_comb begin
+    d_term      = '0;
+    d_subtract  = 1'b0;
+    nc_term     = '0;
+    nc_subtract = 1'b0;
+    case (step_b_q)
+      3'd0: begin
+        d_term      = 47'(wide_product_q);
+        nc_term     = 68'(narrow_product_q) <<< 15;
+        nc_subtract = 1'b1;
+      end
+      3'd1: begin
+        d_term      = 47'(short_product_q) << 27;
+        nc_term     = 68'(wide_product_q);
+      end
+      3'd2: begin
+        d_term      = 47'(narrow_product_q) <<< 15;
+        d_subtract  = 1'b1;
+        nc_term     = 68'(wide_product_q) <<< 27;
+      end
+      3'd3: begin
+        d_term      = 47'(wide_product_q);
+        d_subtract  = 1'b1;
+        nc_term     = 68'(narrow_product_q) <<< 42;
+        nc_subtract = 1'b1;
+      end
+      3'd4: begin
+        nc_term     = 68'(wide_product_q);
+        nc_subtract = 1'b1;
+      end
+      default: begin
+        nc_term     = 68'(wide_product_q) <<< 27;
+        nc_subtract = 1'b1;
+      end
+    endcase
+
+    // Step 0 starts both sums; a subtraction is an inverted term plus the
+    // carry-in held in the appended LSB pair.
+    d_base  = (step_b_q == 3'd0) ? 47'd0 : d;
+    nc_base = (step_b_q == 3'd0) ? 68'd0 : nc;
+    d_sum   = {d_base, 1'b1} + {d_term ^ {47{d_subtract}}, d_subtract};
+    nc_sum  = {nc_base, 1'b1} + {nc_term ^ {68{nc_subtract}}, nc_subtract};
+  end
+
+  always_ff @(posedge acc_clk) begin
+    if (post_b_q) begin
+      d  <= d_sum[47:1];
+      nc <= nc_sum[68:1];
+    end
+  end
+
+endmodule
