@@ -6,20 +6,21 @@
 # The SoC's bumps stand on columns 25 um apart that alternate VDD and VSS,
 # so each rail has a 50 um pitch in x; along a column, bumps are 50 um apart,
 # VSS columns staggered 25 um from VDD columns. The pattern is centred on the
-# die with every 16 um pad inside it; the top places the block to match.
+# die with every pad centre at least 12 um inside it, so that each feed point
+# lies on the core's straps; the top places the block to match.
 # Each pad lands on two M9 straps of its rail, 4 um either side of its centre.
 
 namespace eval bump {
     variable pitch       25.0
-    variable pad         16.0
     variable strap_shift  4.0
+    variable edge        12.0
 
     # {net x y} of each bump, in um from the die's lower-left corner
     proc sites {die_width die_height} {
         variable pitch
-        variable pad
-        set columns [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
-        set rows    [expr {int(floor(($die_height - $pad) / $pitch)) + 1}]
+        variable edge
+        set columns [expr {int(floor(($die_width - 2 * $edge) / $pitch)) + 1}]
+        set rows    [expr {int(floor(($die_height - 2 * $edge) / $pitch)) + 1}]
         set x_start [expr {($die_width - $pitch * ($columns - 1)) / 2}]
         set y_start [expr {($die_height - $pitch * ($rows - 1)) / 2}]
 

@@ -22,13 +22,13 @@ export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE           = $(FLOW_DIR)/uhuru_sync.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Synthesis maps for the slow corner. LVT comes first, so flops, ties and
-# clock buffers are LVT; SLVT is left to the sizer (at most 32% of cells).
+# Synthesis maps for the slow corner. LVT comes first, so ties and hold
+# buffers are LVT; ABC and the sizer may pick SLVT (at most 32% of cells).
 export CORNER       = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# The stock FAx1/HAxp5 adder map and ABC inside 'synth' both gave slow
-# carry chains at this size; ABC then maps once with the speed script.
+# Carry chains are left to ABC's speed mapping, once, after coarse
+# synthesis: no FAx1/HAxp5 adder map and no ABC pass inside 'synth'.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
@@ -67,7 +67,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/m7_reserve.tcl
 
-# Signals on M2 to M7; M8 and M9 carry the SoC grid
+# Signals route on M2 to M7 (M1 only inside cells); M8 and M9 carry the
+# SoC grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -76,7 +77,8 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.60
+# Below the 60% limit for any region, so repair buffers have room
+export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

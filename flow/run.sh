@@ -28,8 +28,9 @@ mkdir -p "$WORK_HOME"
 num_cores=${NUM_CORES:-8}
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
-# command line. DFFHQx4 has no scan twin; SLVT flops and latches are kept out
-# so that every sequential cell stays LVT.
+# command line. DFFHQx4 has no scan twin. SLVT flops, scan flops and latches
+# are kept out so that every sequential cell stays LVT, and ICG* so that the
+# RTL's clock gates are never resized.
 dont_use="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL"
 
 orfs() {

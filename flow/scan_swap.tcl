@@ -4,13 +4,14 @@
 # Usage: POST_FLOORPLAN_TCL (ORFS floorplan step).
 #
 # DFFHQNx<n> becomes SDFHx<n> of the same Vt, with the same name and nets.
-# SE joins scan_en; SI stays open until scan_stitch.tcl chains the flops by
-# location after global placement. odb's swapMaster refuses masters with more
-# pins, so each flop is rebuilt. Any other register master stops the flow.
+# SE and SI stay open until scan_stitch.tcl chains the flops and builds the
+# scan enable tree by location after global placement: a 9,000-load scan_en
+# net held timing-driven placement's buffering for over 20 minutes. odb's
+# swapMaster refuses masters with more pins, so each flop is rebuilt. Any
+# other register master stops the flow.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -31,7 +32,6 @@ foreach inst [$block getInsts] {
             [$twin findITerm $pin] connect $net
         }
     }
-    [$twin findITerm SE] connect $scan_enable
 
     odb::dbInst_destroy $inst
     $twin rename $name

@@ -67,6 +67,7 @@ OP_GAPS = 0x0D
 OP_NO_ACCEPT = 0x0E
 OP_FIGURES = 0x0F
 OP_NOTE = 0x10
+OP_RELEASE_FIT = 0x11
 OP_END = 0xFF
 
 RESET_CSR_IN_FLIGHT = 1
@@ -186,6 +187,10 @@ class Run:
 
     def ready_fit(self, percent, permille=0, low=0, high=0):
         self.command(OP_READY_FIT, a1=percent, a2=permille, a3=low, a4=high)
+
+    def release_fit(self, index, offset):
+        """Hold m_fit_tready low until offset cycles after input beat index is taken."""
+        self.command(OP_RELEASE_FIT, a1=index, a2=offset)
 
     def gaps(self, percent, permille=0, low=0, high=0):
         self.command(OP_GAPS, a1=percent, a2=permille, a3=low, a4=high)
@@ -525,6 +530,21 @@ def run_backpressure():
     run.drain()
     run.ready_axis(100)
     run.ready_fit(100)
+
+    # Record pushed as the waiting record leaves
+    # The first record of a pair waits until m_fit_tready rises, a set offset
+    # after the second TLAST handshake. The second record is pushed
+    # fit_cycles - 1 cycles after that handshake (55 for a fit_cycles of 56).
+    # The offsets reach 10 cycles either side, so one pair still meets it
+    # exactly when the fit latency moves a little.
+    run.note(4)
+    n_tones = 16
+    for offset in range(45, 66):
+        second_tlast = len(run.beats) + 2 * n_tones - 1
+        run.release_fit(second_tlast, offset)
+        run.measurement(3, n_tones, 0.0169, 0.1 + 0.03 * offset)
+        run.measurement(3, n_tones, 0.0169, 0.2 + 0.03 * offset)
+        run.drain()
     run.check_counters()
     return run
 
@@ -713,6 +733,16 @@ def run_csr():
                     during=[(100, "write", (ADDR_REF_CHAIN, 0)), (100, "write", (ADDR_TRACK_SHIFT, 3)),
                             (100, "write", (ADDR_FADE_THRESH, 4)), (100, "write", (ADDR_WEIGHT_SHIFT, 8))])
     run.measurement(1, 300, 0.073, 0.4, faded=weak, fade_level=700.0)
+
+    # Shift change on noisy ramps
+    # At 8000 units rms some steps come near half a turn, and the tracked
+    # slope decides on which turn they are unwrapped. The fit then shows
+    # whether the shift of the first beat was kept.
+    noisy = 8000.0
+    run.write(ADDR_TRACK_SHIFT, 2)
+    run.measurement(6, 512, 0.052, 0.3, phase_noise=noisy, during=[(96, "write", (ADDR_TRACK_SHIFT, 5))])
+    run.measurement(6, 512, 0.053, 0.5, phase_noise=noisy, during=[(96, "write", (ADDR_TRACK_SHIFT, 2))])
+    run.write(ADDR_TRACK_SHIFT, 3)
 
     # Counters: an overlength and a degenerate measurement
     run.note(6)

@@ -23,8 +23,31 @@ CORDIC_GAIN = math.prod(math.sqrt(1.0 + 2.0 ** (-2 * i)) for i in range(16))
 
 # Bounds, in binary-angle units (2^16 a turn)
 LINE_BOUND = 1.0
-RESIDUAL_BOUND = 3.0
 SLIP_BOUND = 256.0
+RAMP_AMPLITUDE = 20000.0
+
+
+def residual_bound(phasor_w):
+    """Largest residual phase after correction on a noiseless ramp, in units.
+
+    Four errors add up in the worst case:
+      phasor, half an LSB of A = 2^(PHASOR_W-1) - 1 on each component:
+        2^16 / (2 pi) * 0.5 * sqrt(2) / A (3.60 units at 12 bits)
+      phase rounded to whole units before the table: 0.5 units
+      removed line against the ideal one: LINE_BOUND
+      corrected CSI rounded to integers, half an LSB on each component of a
+        RAMP_AMPLITUDE sample: 2^16 / (2 pi) * 0.5 * sqrt(2) / RAMP_AMPLITUDE
+        (0.37 units)
+    That is 5.47 units at 12 bits and 2.77 at 14. At 12 bits the interpolated
+    table is up to about 0.2 units worse than half an LSB. The ramps meet the
+    line term with room to cover it.
+    """
+    units_per_radian = TURN / (2 * math.pi)
+    half_lsb_pair = 0.5 * math.sqrt(2)
+    phasor_scale = (1 << (phasor_w - 1)) - 1
+    phasor_error = units_per_radian * half_lsb_pair / phasor_scale
+    csi_error = units_per_radian * half_lsb_pair / RAMP_AMPLITUDE
+    return phasor_error + 0.5 + LINE_BOUND + csi_error
 
 
 # ----------------------------------------------------------------------------
@@ -104,7 +127,7 @@ def to_s16(value):
 
 
 def ramp(n_tones, slope, intercept, offsets, rng=None, phase_noise=0.0,
-         faded=(), junk=None, amplitude=20000.0):
+         faded=(), junk=None, amplitude=RAMP_AMPLITUDE):
     """Beats and true phases (turns) of a phase ramp on four chains.
 
     slope and intercept in turns; faded is a set of (tone, chain) at low level;
@@ -223,9 +246,11 @@ def test_ramp(model):
     cases = [(0.0131, 0.27), (-0.3712, 0.91), (0.2083, -0.44), (-0.0457, 0.05),
              (0.4987, 0.63), (-0.4991, 0.12), (0.0003, 0.5)]
     offsets = [0.0, 0.11, -0.32, 0.47]
+    phasor_w = model.PHASOR_W_DEFAULT
+    bound = residual_bound(phasor_w)
     worst_line = 0.0
     worst_residual = 0.0
-    block = model.Block()
+    block = model.Block(phasor_w)
     for slope, intercept in cases:
         for seeded in (False, True):
             beats, phases = ramp(512, slope, intercept + 0.07 * seeded, offsets)
@@ -234,9 +259,10 @@ def test_ramp(model):
             worst_line = max(worst_line, line_error(line, ideal, [511]))
             worst_residual = max(worst_residual, residual_error(beats, outputs, ideal))
         block.clear_sessions()
-    passed = worst_line <= LINE_BOUND and worst_residual <= RESIDUAL_BOUND
+    passed = worst_line <= LINE_BOUND and worst_residual <= bound
     figure = (f"removed line at tone 511 within {worst_line:.3f} units (bound {LINE_BOUND}), "
-              f"residual after correction {worst_residual:.3f} units (bound {RESIDUAL_BOUND})")
+              f"residual after correction {worst_residual:.3f} units "
+              f"(bound {bound:.3f} at PHASOR_W {phasor_w})")
     return passed, figure
 
 

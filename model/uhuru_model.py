@@ -14,7 +14,7 @@ import math
 # Constants
 # -----------------------------------------------------------------------------
 TONES_MAX = 512
-PHASOR_W_DEFAULT = 14
+PHASOR_W_DEFAULT = 12
 CORDIC_ITER = 16
 SLOPE_FULL_W = 20          # non-wrapping tracker slope, 2 fraction bits
 PHI_W = 28                 # residual unwrapped phase, integer units

@@ -28,20 +28,28 @@ module fit_acc (
 
   // Cross-product schedule
   // D = S0 S2 - S1 S1 and Nc = S0 P1 - S1 P0 are split into partial products
-  // that fit the tone multipliers: wide u15 x s28, narrow u8 x s28 and
-  // short u15 x u9. S1 = S1[14:0] + S1[22:15] 2^15, and S2, P0, P1 are split
-  // at bit 27. Step, multiplier, operands, accumulation:
-  //   0  wide    S0       x S2[26:0]    D  =   p
-  //      narrow  S1[22:15] x P0[26:0]   Nc =  -p 2^15
-  //   1  wide    S0       x P1[26:0]    Nc +=  p
-  //      short   S0       x S2[31:27]   D  +=  p 2^27
-  //   2  wide    S0       x P1[51:27]   Nc +=  p 2^27
-  //      narrow  S1[22:15] x S1         D  -=  p 2^15
-  //   3  wide    S1[14:0] x S1          D  -=  p
-  //      narrow  S1[22:15] x P0[42:27]  Nc -=  p 2^42
-  //   4  wide    S1[14:0] x P0[26:0]    Nc -=  p
-  //   5  wide    S1[14:0] x P0[42:27]   Nc -=  p 2^27
+  // that fit the tone multipliers: wide s16 x s28, narrow s9 x s28 and short
+  // u15 x u9. S1 = S1[14:0] + S1[22:15] 2^15; S2, P0 and P1 are split at bit
+  // 27. A subtracted product takes the negated S1 part as its first operand,
+  // so every product is added. Step, multiplier, operands, accumulation:
+  //   0  wide    S0         x S2[26:0]   D  =  p
+  //      narrow  -S1[22:15] x P0[26:0]   Nc =  p 2^15
+  //   1  wide    S0         x P1[26:0]   Nc += p
+  //      short   S0         x S2[31:27]  D  += p 2^27
+  //   2  wide    -S1[14:0]  x P0[26:0]   Nc += p
+  //      narrow  -S1[22:15] x S1         D  += p 2^15
+  //   3  wide    -S1[14:0]  x S1         D  += p
+  //      narrow  -S1[22:15] x P0[42:27]  Nc += p 2^42
+  //   4  wide    S0         x P1[51:27]  Nc += p 2^27
+  //   5  wide    -S1[14:0]  x P0[42:27]  Nc += p 2^27
   localparam logic [2:0] LAST_STEP = 3'd5;
+
+  // Every sum wider than 27 bits is kept as a 27-bit low part and a high
+  // part that takes the low part's carry one clock edge later. The order
+  // above ends each sum's low-part terms early (D at step 3, Nc at step 2),
+  // so the last carry is taken before done; the per-tone sums take theirs in
+  // the first step, which reads only their low parts.
+  localparam int LOW_W = 27;
 
   // ==========================================================================
   // Control, free clock
@@ -117,12 +125,8 @@ module fit_acc (
   logic [31:0]        s2;
   logic signed [51:0] p1;
 
-  logic [14:0]        wide_a;
-  logic signed [27:0] wide_b;
-  logic [7:0]         narrow_a;
-  logic signed [27:0] narrow_b;
-  logic [8:0]         short_b;
-
+  logic signed [15:0] s1_low_negated;
+  logic signed [8:0]  s1_high_negated;
   logic signed [27:0] s2_low;
   logic signed [27:0] p0_low;
   logic signed [27:0] p0_high;
@@ -130,58 +134,66 @@ module fit_acc (
   logic signed [27:0] p1_high;
   logic signed [27:0] s1_whole;
 
-  always_comb begin
-    s2_low   = {1'b0, s2[26:0]};
-    p0_low   = {1'b0, p0[26:0]};
-    p0_high  = 28'($signed(p0[42:27]));
-    p1_low   = {1'b0, p1[26:0]};
-    p1_high  = 28'($signed(p1[51:27]));
-    s1_whole = {5'b0, s1};
+  logic signed [15:0] wide_a;
+  logic signed [27:0] wide_b;
+  logic signed [8:0]  narrow_a;
+  logic signed [27:0] narrow_b;
+  logic [8:0]         short_b;
 
-    wide_a   = 15'(in_weight * in_k);
+  always_comb begin
+    s1_low_negated  = -$signed({1'b0, s1[14:0]});
+    s1_high_negated = -$signed({1'b0, s1[22:15]});
+    s2_low          = {1'b0, s2[26:0]};
+    p0_low          = {1'b0, p0[26:0]};
+    p0_high         = 28'($signed(p0[42:27]));
+    p1_low          = {1'b0, p1[26:0]};
+    p1_high         = 28'($signed(p1[51:27]));
+    s1_whole        = {5'b0, s1};
+
+    wide_a   = {1'b0, 15'(in_weight * in_k)};
     wide_b   = in_phi;
-    narrow_a = {2'b0, in_weight};
+    narrow_a = {3'b0, in_weight};
     narrow_b = in_phi;
     short_b  = in_k;
 
     if (issue_q) begin
-      narrow_a = s1[22:15];
+      narrow_a = s1_high_negated;
       short_b  = {4'b0, s2[31:27]};
       case (issue_step_q)
         3'd0: begin
-          wide_a   = s0;
+          wide_a   = {1'b0, s0};
           wide_b   = s2_low;
           narrow_b = p0_low;
         end
         3'd1: begin
-          wide_a   = s0;
+          wide_a   = {1'b0, s0};
           wide_b   = p1_low;
         end
         3'd2: begin
-          wide_a   = s0;
-          wide_b   = p1_high;
+          wide_a   = s1_low_negated;
+          wide_b   = p0_low;
           narrow_b = s1_whole;
         end
         3'd3: begin
-          wide_a   = s1[14:0];
+          wide_a   = s1_low_negated;
           wide_b   = s1_whole;
           narrow_b = p0_high;
         end
         3'd4: begin
-          wide_a   = s1[14:0];
-          wide_b   = p0_low;
+          wide_a   = {1'b0, s0};
+          wide_b   = p1_high;
         end
         default: begin
-          wide_a   = s1[14:0];
+          wide_a   = s1_low_negated;
           wide_b   = p0_high;
         end
       endcase
     end
   end
 
-  logic [14:0]        wide_a_q;
+  logic signed [15:0] wide_a_q;
   logic signed [27:0] wide_b_q;
-  logic [7:0]         narrow_a_q;
+  logic signed [8:0]  narrow_a_q;
   logic signed [27:0] narrow_b_q;
   logic [8:0]         short_b_q;
 
@@ -201,9 +213,9 @@ module fit_acc (
   logic [23:0]        short_product;
 
   always_comb begin
-    wide_product   = 43'($signed({1'b0, wide_a_q}) * wide_b_q);
-    narrow_product = 36'($signed({1'b0, narrow_a_q}) * narrow_b_q);
-    short_product  = wide_a_q * short_b_q;
+    wide_product   = 43'(wide_a_q * wide_b_q);
+    narrow_product = 36'(narrow_a_q * narrow_b_q);
+    short_product  = wide_a_q[14:0] * short_b_q;
   end
 
   logic signed [42:0] wide_product_q;
@@ -217,91 +229,130 @@ module fit_acc (
     narrow_product_q <= narrow_product;
     short_product_q  <= short_product;
     weight_b_q       <= narrow_a_q[5:0];
-    weight_k_b_q     <= wide_a_q;
+    weight_k_b_q     <= wide_a_q[14:0];
   end
 
   // ==========================================================================
   // Sums over the measurement
   // ==========================================================================
   // S0 = sum w, S1 = sum w k, S2 = sum w k^2, P0 = sum w phi, P1 = sum w k phi
+  logic        clear;
+  logic [31:0] s2_term;
+  logic [42:0] p0_term;
+  logic [51:0] p1_term;
+
+  always_comb begin
+    clear   = tone_b_q & first_b_q;
+    s2_term = tone_b_q ? 32'(short_product_q) : 32'd0;
+    p0_term = tone_b_q ? 43'(narrow_product_q) : 43'd0;
+    p1_term = tone_b_q ? 52'(wide_product_q) : 52'd0;
+  end
+
   always_ff @(posedge acc_clk) begin
     if (tone_b_q) begin
       if (first_b_q) begin
         s0 <= 15'(weight_b_q);
         s1 <= 23'(weight_k_b_q);
-        s2 <= 32'(short_product_q);
-        p0 <= 43'(narrow_product_q);
-        p1 <= 52'(wide_product_q);
       end else begin
         s0 <= s0 + 15'(weight_b_q);
         s1 <= s1 + 23'(weight_k_b_q);
-        s2 <= s2 + 32'(short_product_q);
-        p0 <= p0 + 43'(narrow_product_q);
-        p1 <= p1 + 52'(wide_product_q);
       end
     end
+  end
+
+  // Split sums: the carry out of the low part is taken on the next edge, so
+  // it is added exactly once whether a tone, a gap or a post step follows.
+  logic [LOW_W:0]      s2_low_sum;
+  logic [LOW_W:0]      p0_low_sum;
+  logic [LOW_W:0]      p1_low_sum;
+  logic [32-LOW_W:0]   s2_high_sum;
+  logic [43-LOW_W:0]   p0_high_sum;
+  logic [52-LOW_W:0]   p1_high_sum;
+  logic                s2_carry_q;
+  logic                p0_carry_q;
+  logic                p1_carry_q;
+
+  always_comb begin
+
+    s2_low_sum  = (clear ? '0 : {1'b0, s2[LOW_W-1:0]}) + {1'b0, s2_term[LOW_W-1:0]};
+    p0_low_sum  = (clear ? '0 : {1'b0, p0[LOW_W-1:0]}) + {1'b0, p0_term[LOW_W-1:0]};
+    p1_low_sum  = (clear ? '0 : {1'b0, p1[LOW_W-1:0]}) + {1'b0, p1_term[LOW_W-1:0]};
+
+    s2_high_sum = {(clear ? '0 : s2[31:LOW_W]), 1'b1} + {s2_term[31:LOW_W], s2_carry_q};
+    p0_high_sum = {(clear ? '0 : p0[42:LOW_W]), 1'b1} + {p0_term[42:LOW_W], p0_carry_q};
+    p1_high_sum = {(clear ? '0 : p1[51:LOW_W]), 1'b1} + {p1_term[51:LOW_W], p1_carry_q};
+  end
+
+  always_ff @(posedge acc_clk) begin
+    if (tone_b_q) begin
+      s2[LOW_W-1:0] <= s2_low_sum[LOW_W-1:0];
+      p0[LOW_W-1:0] <= p0_low_sum[LOW_W-1:0];
+      p1[LOW_W-1:0] <= p1_low_sum[LOW_W-1:0];
+    end
+    s2_carry_q  <= tone_b_q & s2_low_sum[LOW_W];
+    p0_carry_q  <= tone_b_q & p0_low_sum[LOW_W];
+    p1_carry_q  <= tone_b_q & p1_low_sum[LOW_W];
+    s2[31:LOW_W] <= s2_high_sum[32-LOW_W:1];
+    p0[42:LOW_W] <= p0_high_sum[43-LOW_W:1];
+    p1[51:LOW_W] <= p1_high_sum[52-LOW_W:1];
   end
 
   // ==========================================================================
   // Cross products
   // ==========================================================================
   logic [46:0] d_term;
-  logic        d_subtract;
   logic [67:0] nc_term;
-  logic        nc_subtract;
-  logic [46:0] d_base;
-  logic [67:0] nc_base;
-  logic [47:0] d_sum;
-  logic [68:0] nc_sum;
 
   always_comb begin
-    d_term      = '0;
-    d_subtract  = 1'b0;
-    nc_term     = '0;
-    nc_subtract = 1'b0;
     case (step_b_q)
       3'd0: begin
-        d_term      = 47'(wide_product_q);
-        nc_term     = 68'(narrow_product_q) <<< 15;
-        nc_subtract = 1'b1;
+        d_term  = 47'(wide_product_q);
+        nc_term = 68'(narrow_product_q) <<< 15;
       end
       3'd1: begin
-        d_term      = 47'(short_product_q) << 27;
-        nc_term     = 68'(wide_product_q);
+        d_term  = 47'(short_product_q) << LOW_W;
+        nc_term = 68'(wide_product_q);
       end
       3'd2: begin
-        d_term      = 47'(narrow_product_q) <<< 15;
-        d_subtract  = 1'b1;
-        nc_term     = 68'(wide_product_q) <<< 27;
+        d_term  = 47'(narrow_product_q) <<< 15;
+        nc_term = 68'(wide_product_q);
       end
       3'd3: begin
-        d_term      = 47'(wide_product_q);
-        d_subtract  = 1'b1;
-        nc_term     = 68'(narrow_product_q) <<< 42;
-        nc_subtract = 1'b1;
-      end
-      3'd4: begin
-        nc_term     = 68'(wide_product_q);
-        nc_subtract = 1'b1;
+        d_term  = 47'(wide_product_q);
+        nc_term = 68'(narrow_product_q) <<< 42;
       end
       default: begin
-        nc_term     = 68'(wide_product_q) <<< 27;
-        nc_subtract = 1'b1;
+        d_term  = 47'd0;
+        nc_term = 68'(wide_product_q) <<< LOW_W;
       end
     endcase
+  end
 
-    // Step 0 starts both sums; a subtraction is an inverted term plus the
-    // carry-in held in the appended LSB pair.
-    d_base  = (step_b_q == 3'd0) ? 47'd0 : d;
-    nc_base = (step_b_q == 3'd0) ? 68'd0 : nc;
-    d_sum   = {d_base, 1'b1} + {d_term ^ {47{d_subtract}}, d_subtract};
-    nc_sum  = {nc_base, 1'b1} + {nc_term ^ {68{nc_subtract}}, nc_subtract};
+  // Step 0 starts both sums
+  logic              start;
+  logic [LOW_W:0]    d_low_sum;
+  logic [LOW_W:0]    nc_low_sum;
+  logic [47-LOW_W:0] d_high_sum;
+  logic [68-LOW_W:0] nc_high_sum;
+  logic              d_carry_q;
+  logic              nc_carry_q;
+
+  always_comb begin
+    start       = step_b_q == 3'd0;
+    d_low_sum   = (start ? '0 : {1'b0, d[LOW_W-1:0]}) + {1'b0, d_term[LOW_W-1:0]};
+    nc_low_sum  = (start ? '0 : {1'b0, nc[LOW_W-1:0]}) + {1'b0, nc_term[LOW_W-1:0]};
+    d_high_sum  = {(start ? '0 : d[46:LOW_W]), 1'b1} + {d_term[46:LOW_W], d_carry_q};
+    nc_high_sum = {(start ? '0 : nc[67:LOW_W]), 1'b1} + {nc_term[67:LOW_W], nc_carry_q};
   end
 
   always_ff @(posedge acc_clk) begin
     if (post_b_q) begin
-      d  <= d_sum[47:1];
-      nc <= nc_sum[68:1];
+      d[LOW_W-1:0]  <= d_low_sum[LOW_W-1:0];
+      nc[LOW_W-1:0] <= nc_low_sum[LOW_W-1:0];
+      d_carry_q     <= d_low_sum[LOW_W];
+      nc_carry_q    <= nc_low_sum[LOW_W];
+      d[46:LOW_W]   <= d_high_sum[47-LOW_W:1];
+      nc[67:LOW_W]  <= nc_high_sum[68-LOW_W:1];
     end
   end
 

@@ -45,8 +45,10 @@ module fit_norm #(
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       above_any[g] = 1'b0;
-      for (int h = 0; h < g; h++) begin
-        above_any[g] = above_any[g] | group_any[h];
+      for (int h = 0; h < GROUPS; h++) begin
+        if (h < g) begin
+          above_any[g] = above_any[g] | group_any[h];
+        end
       end
     end
     group_first = group_any & ~above_any;

@@ -2,7 +2,7 @@
 // fit_solve.sv : shared weighted least-squares line solver
 // ============================================================================
 // Forms the common slope and the reference chain's unwrapped intercept from
-// the four chains' sums. Latency 28 cycles from start to done.
+// the four chains' sums. Latency 30 cycles from start to done.
 //
 // One multiplier (32 x 24, signed x unsigned) serves every product: operands
 // are registered at issue (step t), two 32 x 12 rows at t+1, the sum of the
@@ -19,15 +19,19 @@
 //   9-11  -             shift Nc 0-2     X 0-2         Y 1-3 accumulate
 //   12    norm Y sum    shift Nc 3       X 3           X 0 accumulate
 //   13    -             -                RC Y          X 1 accumulate
-//   14    -             -                K             X 2 accumulate
-//   15    -             -                -             X 3 accumulate
-//   16    -             norm X sum       Q             r Y
-//   17    -             -                -             K: start phase
-//   19    -             -                -             Q: shift, sat 30
-//   20    -             -                NUM           - (slope, clamp)
-//   23    -             norm numerator   INT           numerator
-//   26    -             -                -             INT: shift, sat 40
-//   27    -             -                -             - (unwrap, outputs)
+//   14-15 -             -                -             X 2-3 accumulate
+//   16    -             count X sum      -             -
+//   17    -             shift X sum      Q             r Y
+//   18    -             -                K             -
+//   20    -             -                -             Q: shift, sat 30
+//   21    -             -                NUM           K (slope, clamp)
+//   24    -             count numerator  -             -
+//   25    -             shift numerator  INT           numerator
+//   28    -             -                -             INT: shift, sat 40
+//   29    -             -                -             - (unwrap, outputs)
+//
+// Operands hold between issues, so a product stays readable until the next
+// issue's product lands (r Y at step 17, the numerator at step 25).
 //
 //   RC c   S0 reciprocal step:     ~m x SEED^2, addend SEED 2^36 + SEED^2
 //   Y c    (norm32(D c) r c) >> 24, X c likewise from Nc c
@@ -66,7 +70,7 @@ module fit_solve (
   output logic [29:0]         line_intercept
 );
 
-  localparam int LAST_STEP = 27;
+  localparam int LAST_STEP = 29;
 
   typedef enum logic [1:0] {
     MUL_PLAIN,
@@ -85,7 +89,8 @@ module fit_solve (
   typedef enum logic [1:0] {
     SHIFT_D,
     SHIFT_NC,
-    SHIFT_LIVE
+    SHIFT_SUM,
+    SHIFT_PRODUCT
   } shift_source_e;
 
   typedef enum logic [2:0] {
@@ -117,15 +122,17 @@ module fit_solve (
     result.shift_index    = 2'(at_step - 5'd5);
     if (at_step == 5'd16) begin
       result.count_source = COUNT_SUM;
-    end else if (at_step == 5'd23) begin
+    end else if (at_step == 5'd24) begin
       result.count_source = COUNT_PRODUCT;
     end else if (at_step >= 5'd4) begin
       result.count_source = COUNT_NC;
     end else begin
       result.count_source = COUNT_D;
     end
-    if (at_step == 5'd16 || at_step == 5'd23) begin
-      result.shift_source = SHIFT_LIVE;
+    if (at_step == 5'd17) begin
+      result.shift_source = SHIFT_SUM;
+    end else if (at_step == 5'd25) begin
+      result.shift_source = SHIFT_PRODUCT;
     end else if (at_step >= 5'd9) begin
       result.shift_source = SHIFT_NC;
     end else begin
@@ -135,13 +142,13 @@ module fit_solve (
       result.issue = ISSUE_RECIP;
     end else if (at_step >= 5'd5 && at_step <= 5'd12) begin
       result.issue = ISSUE_TERM;
-    end else if (at_step == 5'd14) begin
-      result.issue = ISSUE_START;
-    end else if (at_step == 5'd16) begin
+    end else if (at_step == 5'd17) begin
       result.issue = ISSUE_QUOTIENT;
-    end else if (at_step == 5'd20) begin
+    end else if (at_step == 5'd18) begin
+      result.issue = ISSUE_START;
+    end else if (at_step == 5'd21) begin
       result.issue = ISSUE_NUMERATOR;
-    end else if (at_step == 5'd23) begin
+    end else if (at_step == 5'd25) begin
       result.issue = ISSUE_INTERCEPT;
     end else begin
       result.issue = ISSUE_NONE;
@@ -269,14 +276,16 @@ module fit_solve (
   // Sign count and mantissa shift (norm32)
   // ==========================================================================
   // One counter and one shifter serve D, Nc, the X sum and the numerator.
-  // D and Nc are counted early so the alignment exponents are known before
-  // their products return; their mantissas are shifted at issue.
+  // Every value is counted a step or more before its mantissa is shifted, at
+  // issue; D and Nc are counted early so the alignment exponents are known
+  // before their products return.
   logic        [55:0] product;
   logic signed [67:0] count_in;
   logic        [6:0]  count_zeros;
   logic               count_is_zero;
   logic        [6:0]  d_zeros           [4];
   logic        [6:0]  nc_zeros          [4];
+  logic        [6:0]  norm_zeros;
   logic signed [67:0] shift_in;
   logic        [6:0]  shift_zeros;
   logic        [67:0] shift_out;
@@ -307,7 +316,8 @@ module fit_solve (
     if (step >= 5'd4 && step <= 5'd7) begin
       nc_zeros[step[1:0]] <= count_zeros;
     end
-    if (step == 5'd16 || step == 5'd23) begin
+    if (step == 5'd16 || step == 5'd24) begin
+      norm_zeros    <= count_zeros;
       norm_exponent <= count_is_zero ? 8'sd0 : 8'sd36 - 8'(count_zeros);
     end
   end
@@ -317,9 +327,13 @@ module fit_solve (
 
   always_comb begin
     case (select.shift_source)
-      SHIFT_LIVE: begin
-        shift_in    = count_in;
-        shift_zeros = count_zeros;
+      SHIFT_SUM: begin
+        shift_in    = 68'($signed(accumulator));
+        shift_zeros = norm_zeros;
+      end
+      SHIFT_PRODUCT: begin
+        shift_in    = 68'($signed(product));
+        shift_zeros = norm_zeros;
       end
       SHIFT_NC: begin
         shift_in    = nc_chain[shift_chain];
@@ -398,12 +412,12 @@ module fit_solve (
 
   always_comb begin
     if (term_is_x) begin
-      term_zeros   = nc_zeros[term_chain];
-      term_is_zero = nc_zeros[term_chain] == 7'd67 && !nc_chain[term_chain][67];
+      term_zeros    = nc_zeros[term_chain];
+      term_is_zero  = nc_zeros[term_chain] == 7'd67 && !nc_chain[term_chain][67];
       term_distance = 9'(x_max) - 9'(term_exponent(term_zeros, term_is_zero, chain_length[term_chain]));
     end else begin
-      term_zeros   = d_zeros[term_chain];
-      term_is_zero = d_zeros[term_chain] == 7'd67;
+      term_zeros    = d_zeros[term_chain];
+      term_is_zero  = d_zeros[term_chain] == 7'd67;
       term_distance = 9'(y_max) - 9'(term_exponent(term_zeros, term_is_zero, chain_length[term_chain]));
     end
   end
@@ -551,10 +565,10 @@ module fit_solve (
   assign a_distance = 10'sd22 + 10'(chain_length[ref_chain]) - 10'(norm_exponent);
 
   always_ff @(posedge solver_clk) begin
-    if (step == 5'd17) begin
+    if (step == 5'd18) begin
       right_shift <= q_distance < 10'sd0 ? 6'd0 : q_distance > 10'sd63 ? 6'd63 : 6'(q_distance);
     end
-    if (step == 5'd24) begin
+    if (step == 5'd25) begin
       right_shift <= a_distance > 10'sd63 ? 6'd63 : 6'(a_distance);
     end
   end
@@ -566,7 +580,7 @@ module fit_solve (
   assign shifted_low  = shifted[55] && !(&shifted[54:29]);
 
   always_ff @(posedge solver_clk) begin
-    if (step == 5'd19) begin
+    if (step == 5'd20) begin
       q_value <= shifted_high ? 30'sh1fffffff : shifted_low ? -30'sh20000000 : shifted[29:0];
     end
   end
@@ -593,7 +607,7 @@ module fit_solve (
   end
 
   always_ff @(posedge solver_clk) begin
-    if (step == 5'd20) begin
+    if (step == 5'd21) begin
       slope_fit <= slope_next;
     end
   end
@@ -616,13 +630,13 @@ module fit_solve (
   assign intercept_residual = intercept_high ? '1 : intercept_low ? '0 : shifted[25:0];
 
   always_ff @(posedge solver_clk) begin
-    if (step == 5'd17) begin
+    if (step == 5'd21) begin
       start_phase <= product[15:0];
     end
-    if (step == 5'd18) begin
+    if (step == 5'd22) begin
       unwrap_offset <= {start_phase, 10'd0} - prev_intercept[25:0];
     end
-    if (step == 5'd26) begin
+    if (step == 5'd28) begin
       intercept_fit  <= intercept_residual + {start_phase, 10'd0};
       intercept_step <= intercept_residual + unwrap_offset;
     end

@@ -2,10 +2,10 @@
 // uhuru_sync.sv : phase-coherent CSI synchronizer top level
 // ============================================================================
 // Fits a phase line to each measurement and removes it from all four chains.
-// Latency from the last tone in to the first corrected tone out: 63 cycles.
+// Latency from the last tone in to the first corrected tone out: 65 cycles.
 
 module uhuru_sync #(
-  parameter int PHASOR_W = 14
+  parameter int PHASOR_W = 12
 ) (
   input  logic         core_clk,
   input  logic         axi_clk,

@@ -244,11 +244,16 @@ proc next_stage {net} {
 }
 
 set scan_total 0
+set open_enable 0
 foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         incr scan_total
+        if {[[$inst findITerm SE] getNet] eq "NULL"} {
+            incr open_enable
+        }
     }
 }
+verdict [expr {$open_enable == 0}] "every scan flop's SE connected ($open_enable open)"
 set lengths {}
 set chained 0
 set lockups 0

@@ -21,23 +21,24 @@ module uhuru_sync_tb;
   localparam int STALL_LIMIT  = 4000;
   localparam int AXIL_LIMIT   = 200;
 
-  localparam logic [7:0] OP_SEED       = 8'h01;
-  localparam logic [7:0] OP_WATCHDOG   = 8'h02;
-  localparam logic [7:0] OP_RESET      = 8'h03;
-  localparam logic [7:0] OP_SEND       = 8'h04;
-  localparam logic [7:0] OP_WAIT_IN    = 8'h05;
-  localparam logic [7:0] OP_DRAIN      = 8'h06;
-  localparam logic [7:0] OP_WAIT       = 8'h07;
-  localparam logic [7:0] OP_WRITE      = 8'h08;
-  localparam logic [7:0] OP_READ       = 8'h09;
-  localparam logic [7:0] OP_READ_WRITE = 8'h0A;
-  localparam logic [7:0] OP_READY_AXIS = 8'h0B;
-  localparam logic [7:0] OP_READY_FIT  = 8'h0C;
-  localparam logic [7:0] OP_GAPS       = 8'h0D;
-  localparam logic [7:0] OP_NO_ACCEPT  = 8'h0E;
-  localparam logic [7:0] OP_FIGURES    = 8'h0F;
-  localparam logic [7:0] OP_NOTE       = 8'h10;
-  localparam logic [7:0] OP_END        = 8'hFF;
+  localparam logic [7:0] OP_SEED        = 8'h01;
+  localparam logic [7:0] OP_WATCHDOG    = 8'h02;
+  localparam logic [7:0] OP_RESET       = 8'h03;
+  localparam logic [7:0] OP_SEND        = 8'h04;
+  localparam logic [7:0] OP_WAIT_IN     = 8'h05;
+  localparam logic [7:0] OP_DRAIN       = 8'h06;
+  localparam logic [7:0] OP_WAIT        = 8'h07;
+  localparam logic [7:0] OP_WRITE       = 8'h08;
+  localparam logic [7:0] OP_READ        = 8'h09;
+  localparam logic [7:0] OP_READ_WRITE  = 8'h0A;
+  localparam logic [7:0] OP_READY_AXIS  = 8'h0B;
+  localparam logic [7:0] OP_READY_FIT   = 8'h0C;
+  localparam logic [7:0] OP_GAPS        = 8'h0D;
+  localparam logic [7:0] OP_NO_ACCEPT   = 8'h0E;
+  localparam logic [7:0] OP_FIGURES     = 8'h0F;
+  localparam logic [7:0] OP_NOTE        = 8'h10;
+  localparam logic [7:0] OP_RELEASE_FIT = 8'h11;
+  localparam logic [7:0] OP_END         = 8'hFF;
 
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_FADE_THRESH = 8'h10;
@@ -206,12 +207,16 @@ module uhuru_sync_tb;
   pattern_t    cmd_gaps = ALWAYS;
   pattern_t    cmd_axis_pattern = ALWAYS;
   pattern_t    cmd_fit_pattern = ALWAYS;
+  int          cmd_release_beat = -1;
+  int          cmd_release_offset = 0;
 
   // Input driver and output checkers
   int     drv_next = 0;
   int     drv_last = -1;
   int     drv_since_reset = 0;
   int     drv_meas = 0;
+  int     drv_release_seen = -1;
+  longint drv_release_cycle = 0;
   longint drv_progress = 0;
   int     mon_axis_ptr = 0;
   longint mon_axis_progress = 0;
@@ -237,6 +242,10 @@ module uhuru_sync_tb;
   int          in_last = -1;
   int          in_since_reset = 0;
   int          in_meas = 0;
+  int          release_beat = -1;
+  int          release_offset = 0;
+  int          release_seen = -1;
+  longint      release_cycle = 0;
   int          axis_ptr = 0;
   int          fit_ptr = 0;
   longint      progress_cycle = 0;
@@ -260,6 +269,10 @@ module uhuru_sync_tb;
     in_last <= drv_last;
     in_since_reset <= drv_since_reset;
     in_meas <= drv_meas;
+    release_beat <= cmd_release_beat;
+    release_offset <= cmd_release_offset;
+    release_seen <= drv_release_seen;
+    release_cycle <= drv_release_cycle;
     axis_ptr <= mon_axis_ptr;
     fit_ptr <= mon_fit_ptr;
     progress_cycle <= max_cycle(max_cycle(drv_progress, cmd_progress), max_cycle(mon_axis_progress, mon_fit_progress));
@@ -376,6 +389,10 @@ module uhuru_sync_tb;
       drv_last = drv_next;
       drv_since_reset = drv_since_reset + 1;
       drv_progress = cycle;
+      if (drv_next == release_beat) begin
+        drv_release_seen = release_beat;
+        drv_release_cycle = cycle + longint'(release_offset);
+      end
       drv_next = drv_next + 1;
     end
   end
@@ -483,6 +500,12 @@ module uhuru_sync_tb;
     end else begin
       fit_rng = draw(fit_rng);
       m_fit_tready = (fit_rng % 100) < fit_pattern.percent;
+    end
+
+    // Held low until the set cycle after a given input handshake, so a
+    // waiting record can leave in the exact cycle the next one is pushed
+    if (release_beat >= 0 && (release_seen != release_beat || cycle < release_cycle)) begin
+      m_fit_tready = 1'b0;
     end
 
     if (out_discard) begin
@@ -1027,6 +1050,11 @@ module uhuru_sync_tb;
 
         OP_FIGURES: begin
           figures(int'(a1), int'(a2), int'(a3), int'(a4));
+        end
+
+        OP_RELEASE_FIT: begin
+          cmd_release_beat = int'(a1);
+          cmd_release_offset = int'(a2);
         end
 
         OP_NOTE: begin

@@ -2,7 +2,7 @@
 // fit_solve_tb.sv : fit_solve against model vectors
 // ============================================================================
 // Reads the vectors of gen_vectors.py (+vectors=FILE), runs each through
-// fit_solve with random idle gaps, and checks the result, the 28-cycle
+// fit_solve with random idle gaps, and checks the result, the 30-cycle
 // latency, the one-cycle done pulse and that the outputs hold until the next
 // start while the inputs change.
 
@@ -10,7 +10,7 @@
 
 module fit_solve_tb;
 
-  localparam int LATENCY = 28;
+  localparam int LATENCY = 30;
 
   logic                core_clk = 1'b0;
   logic                rst_n;

@@ -20,6 +20,7 @@ import random
 import sys
 
 REPO = pathlib.Path(__file__).resolve().parents[3]
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(REPO / "model"))
 import uhuru_model as model  # noqa: E402
 

@@ -1,0 +1,60 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of uhuru_sync
+# ============================================================================
+# Usage: make test | make flow | make signoff | make views | make clean
+# Every result goes under build/ (a plain folder, or a link made by hand).
+
+SHELL   := /bin/bash
+CONFIG  := signoff/uhuru_sync.toml
+FLOW    := flow/run.sh
+RESULTS := build/flow/results/asap7/uhuru_sync/base
+THREADS ?= 8
+
+.PHONY: test model-test vectors-check unit bench-signoff mutants ci-flow early check \
+        flow route signoff views clean
+
+# ----------------------------------------------------------------------------
+# CI: model, bench, synthesis through global placement, early constraints
+# ----------------------------------------------------------------------------
+test: model-test vectors-check unit bench-signoff ci-flow early check
+
+model-test:
+	python3 model/test_model.py
+
+vectors-check:
+	python3 model/gen_vectors.py --check
+
+unit:
+	for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
+
+bench-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j 4
+
+ci-flow:
+	$(FLOW) synth
+	$(FLOW) floorplan
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+early:
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+check:
+	$(FLOW) check
+
+# ----------------------------------------------------------------------------
+# Full flow and sign-off (hours; outside CI)
+# ----------------------------------------------------------------------------
+flow:
+	$(FLOW) all
+
+route:
+	$(FLOW) finish
+
+signoff: route
+	signoff run $(CONFIG) -j $(THREADS)
+
+views: route
+	$(FLOW) views
+
+clean:
+	rm -rf build/flow build/signoff
