@@ -8,7 +8,7 @@ FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
 export FLOW_VARIANT ?= base
-export WORK_HOME    ?= /var/cache/uhuru_build/flow
+export WORK_HOME    ?= $(PROJECT_DIR)/build/flow
 
 export DESIGN_NAME     = uhuru_sync
 export DESIGN_NICKNAME = uhuru_sync

@@ -5,7 +5,7 @@
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
-# WORK_HOME defaults to /var/cache/uhuru_build/flow; FLOW_VARIANT to base.
+# WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
 
 set -euo pipefail
 
@@ -14,7 +14,7 @@ project_dir=$(dirname "$flow_dir")
 stage=${1:?usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]}
 shift
 
-export WORK_HOME=${WORK_HOME:-/var/cache/uhuru_build/flow}
+export WORK_HOME=${WORK_HOME:-$project_dir/build/flow}
 export FLOW_VARIANT=${FLOW_VARIANT:-base}
 for arg in "$@"; do
     case $arg in

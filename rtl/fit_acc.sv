@@ -2,7 +2,7 @@
 // fit_acc.sv : per-chain fit sums and cross products
 // ============================================================================
 // Accumulates S0, S1, S2, P0, P1 at one tone a cycle, then forms D and Nc on
-// the same multipliers. Latency: done 11 cycles after the last tone's in_valid.
+// the same multipliers. Latency: done 13 cycles after the last tone's in_valid.
 
 module fit_acc (
   input  logic               core_clk,
@@ -47,50 +47,63 @@ module fit_acc (
   // Every sum wider than 27 bits is kept as a 27-bit low part and a high
   // part that takes the low part's carry one clock edge later. The order
   // above ends each sum's low-part terms early (D at step 3, Nc at step 2),
-  // so the last carry is taken before done; the per-tone sums take theirs in
-  // the first step, which reads only their low parts.
+  // so the last carry is taken before done. The per-tone sums take theirs in
+  // the first post step, which reads only their low parts.
   localparam int LOW_W = 27;
 
   // ==========================================================================
   // Control, free clock
   // ==========================================================================
-  logic       tone_a_q;
-  logic       first_a_q;
-  logic       last_a_q;
-  logic       tone_b_q;
-  logic       first_b_q;
-  logic       last_b_q;
+  logic       tone_operand_q;
+  logic       first_operand_q;
+  logic       last_operand_q;
+  logic       tone_partial_q;
+  logic       first_partial_q;
+  logic       last_partial_q;
+  logic       tone_product_q;
+  logic       first_product_q;
+  logic       last_product_q;
   logic       issue_q;
   logic [2:0] issue_step_q;
-  logic       post_a_q;
-  logic [2:0] step_a_q;
-  logic       post_b_q;
-  logic [2:0] step_b_q;
+  logic       post_operand_q;
+  logic [2:0] step_operand_q;
+  logic       post_partial_q;
+  logic [2:0] step_partial_q;
+  logic       post_product_q;
+  logic [2:0] step_product_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      tone_a_q     <= 1'b0;
-      first_a_q    <= 1'b0;
-      last_a_q     <= 1'b0;
-      tone_b_q     <= 1'b0;
-      first_b_q    <= 1'b0;
-      last_b_q     <= 1'b0;
-      issue_q      <= 1'b0;
-      issue_step_q <= '0;
-      post_a_q     <= 1'b0;
-      step_a_q     <= '0;
-      post_b_q     <= 1'b0;
-      step_b_q     <= '0;
-      done         <= 1'b0;
+      tone_operand_q  <= 1'b0;
+      first_operand_q <= 1'b0;
+      last_operand_q  <= 1'b0;
+      tone_partial_q  <= 1'b0;
+      first_partial_q <= 1'b0;
+      last_partial_q  <= 1'b0;
+      tone_product_q  <= 1'b0;
+      first_product_q <= 1'b0;
+      last_product_q  <= 1'b0;
+      issue_q         <= 1'b0;
+      issue_step_q    <= '0;
+      post_operand_q  <= 1'b0;
+      step_operand_q  <= '0;
+      post_partial_q  <= 1'b0;
+      step_partial_q  <= '0;
+      post_product_q  <= 1'b0;
+      step_product_q  <= '0;
+      done            <= 1'b0;
     end else begin
-      tone_a_q  <= in_valid;
-      first_a_q <= in_valid & in_first;
-      last_a_q  <= in_valid & in_last;
-      tone_b_q  <= tone_a_q;
-      first_b_q <= first_a_q;
-      last_b_q  <= last_a_q;
+      tone_operand_q  <= in_valid;
+      first_operand_q <= in_valid & in_first;
+      last_operand_q  <= in_valid & in_last;
+      tone_partial_q  <= tone_operand_q;
+      first_partial_q <= first_operand_q;
+      last_partial_q  <= last_operand_q;
+      tone_product_q  <= tone_partial_q;
+      first_product_q <= first_partial_q;
+      last_product_q  <= last_partial_q;
 
-      if (tone_b_q && last_b_q) begin
+      if (tone_product_q && last_product_q) begin
         issue_q      <= 1'b1;
         issue_step_q <= '0;
       end else if (issue_q) begin
@@ -98,19 +111,38 @@ module fit_acc (
         issue_step_q <= issue_step_q + 3'd1;
       end
 
-      post_a_q <= issue_q;
-      step_a_q <= issue_step_q;
-      post_b_q <= post_a_q;
-      step_b_q <= step_a_q;
-      done     <= post_b_q && step_b_q == LAST_STEP;
+      post_operand_q <= issue_q;
+      step_operand_q <= issue_step_q;
+      post_partial_q <= post_operand_q;
+      step_partial_q <= step_operand_q;
+      post_product_q <= post_partial_q;
+      step_product_q <= step_partial_q;
+      done           <= post_product_q && step_product_q == LAST_STEP;
+    end
+  end
+
+  // The post steps share the operand and product registers, so the next
+  // measurement's first tone must come at least 10 cycles after in_last.
+  // The check is a simulation process, not a register.
+  logic tone_blocked;
+
+  assign tone_blocked = last_operand_q | last_partial_q | last_product_q | issue_q;
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      tones_wait_for_post: assert (!(in_valid && tone_blocked));
     end
   end
 
   // Clock gate for every datapath register below
   logic acc_clk;
   logic acc_enable;
+  logic tones_in_flight;
+  logic posts_in_flight;
 
-  assign acc_enable = in_valid | tone_a_q | tone_b_q | issue_q | post_a_q | post_b_q;
+  assign tones_in_flight = in_valid | tone_operand_q | tone_partial_q | tone_product_q;
+  assign posts_in_flight = issue_q | post_operand_q | post_partial_q | post_product_q;
+  assign acc_enable      = tones_in_flight | posts_in_flight;
 
   clock_gate u_clock_gate (
     .clk_in      (core_clk),
@@ -134,11 +166,11 @@ module fit_acc (
   logic signed [27:0] p1_high;
   logic signed [27:0] s1_whole;
 
-  logic signed [15:0] wide_a;
-  logic signed [27:0] wide_b;
-  logic signed [8:0]  narrow_a;
-  logic signed [27:0] narrow_b;
-  logic [8:0]         short_b;
+  logic signed [15:0] wide_multiplicand;
+  logic signed [27:0] wide_multiplier;
+  logic signed [8:0]  narrow_multiplicand;
+  logic signed [27:0] narrow_multiplier;
+  logic [8:0]         short_multiplier;
 
   always_comb begin
     s1_low_negated  = -$signed({1'b0, s1[14:0]});
@@ -150,86 +182,107 @@ module fit_acc (
     p1_high         = 28'($signed(p1[51:27]));
     s1_whole        = {5'b0, s1};
 
-    wide_a   = {1'b0, 15'(in_weight * in_k)};
-    wide_b   = in_phi;
-    narrow_a = {3'b0, in_weight};
-    narrow_b = in_phi;
-    short_b  = in_k;
+    wide_multiplicand   = {1'b0, 15'(in_weight * in_k)};
+    wide_multiplier     = in_phi;
+    narrow_multiplicand = {3'b0, in_weight};
+    narrow_multiplier   = in_phi;
+    short_multiplier    = in_k;
 
     if (issue_q) begin
-      narrow_a = s1_high_negated;
-      short_b  = {4'b0, s2[31:27]};
+      narrow_multiplicand = s1_high_negated;
+      short_multiplier    = {4'b0, s2[31:27]};
       case (issue_step_q)
         3'd0: begin
-          wide_a   = {1'b0, s0};
-          wide_b   = s2_low;
-          narrow_b = p0_low;
+          wide_multiplicand = {1'b0, s0};
+          wide_multiplier   = s2_low;
+          narrow_multiplier = p0_low;
         end
         3'd1: begin
-          wide_a   = {1'b0, s0};
-          wide_b   = p1_low;
+          wide_multiplicand = {1'b0, s0};
+          wide_multiplier   = p1_low;
         end
         3'd2: begin
-          wide_a   = s1_low_negated;
-          wide_b   = p0_low;
-          narrow_b = s1_whole;
+          wide_multiplicand = s1_low_negated;
+          wide_multiplier   = p0_low;
+          narrow_multiplier = s1_whole;
         end
         3'd3: begin
-          wide_a   = s1_low_negated;
-          wide_b   = s1_whole;
-          narrow_b = p0_high;
+          wide_multiplicand = s1_low_negated;
+          wide_multiplier   = s1_whole;
+          narrow_multiplier = p0_high;
         end
         3'd4: begin
-          wide_a   = {1'b0, s0};
-          wide_b   = p1_high;
+          wide_multiplicand = {1'b0, s0};
+          wide_multiplier   = p1_high;
         end
         default: begin
-          wide_a   = s1_low_negated;
-          wide_b   = p0_high;
+          wide_multiplicand = s1_low_negated;
+          wide_multiplier   = p0_high;
         end
       endcase
     end
   end
 
-  logic signed [15:0] wide_a_q;
-  logic signed [27:0] wide_b_q;
-  logic signed [8:0]  narrow_a_q;
-  logic signed [27:0] narrow_b_q;
-  logic [8:0]         short_b_q;
+  logic signed [15:0] wide_multiplicand_q;
+  logic signed [27:0] wide_multiplier_q;
+  logic signed [8:0]  narrow_multiplicand_q;
+  logic signed [27:0] narrow_multiplier_q;
+  logic [8:0]         short_multiplier_q;
 
   always_ff @(posedge acc_clk) begin
-    wide_a_q   <= wide_a;
-    wide_b_q   <= wide_b;
-    narrow_a_q <= narrow_a;
-    narrow_b_q <= narrow_b;
-    short_b_q  <= short_b;
+    wide_multiplicand_q   <= wide_multiplicand;
+    wide_multiplier_q     <= wide_multiplier;
+    narrow_multiplicand_q <= narrow_multiplicand;
+    narrow_multiplier_q   <= narrow_multiplier;
+    short_multiplier_q    <= short_multiplier;
   end
 
   // ==========================================================================
-  // Multiplier stage
+  // Multiplier stages
   // ==========================================================================
-  logic signed [42:0] wide_product;
+  // The wide product is formed as two 8-row halves of its first operand,
+  // added in the next stage, to keep each stage to about half the
+  // reduction tree.
+  logic signed [36:0] wide_low_product;
+  logic signed [35:0] wide_high_product;
   logic signed [35:0] narrow_product;
   logic [23:0]        short_product;
 
   always_comb begin
-    wide_product   = 43'(wide_a_q * wide_b_q);
-    narrow_product = 36'(narrow_a_q * narrow_b_q);
-    short_product  = wide_a_q[14:0] * short_b_q;
+    wide_low_product  = 37'($signed({1'b0, wide_multiplicand_q[7:0]}) * wide_multiplier_q);
+    wide_high_product = 36'($signed(wide_multiplicand_q[15:8]) * wide_multiplier_q);
+    narrow_product    = 36'(narrow_multiplicand_q * narrow_multiplier_q);
+    short_product     = wide_multiplicand_q[14:0] * short_multiplier_q;
+  end
+
+  logic signed [36:0] wide_low_q;
+  logic signed [35:0] wide_high_q;
+  logic signed [35:0] narrow_partial_q;
+  logic [23:0]        short_partial_q;
+  logic [5:0]         weight_partial_q;
+  logic [14:0]        weight_k_partial_q;
+
+  always_ff @(posedge acc_clk) begin
+    wide_low_q         <= wide_low_product;
+    wide_high_q        <= wide_high_product;
+    narrow_partial_q   <= narrow_product;
+    short_partial_q    <= short_product;
+    weight_partial_q   <= narrow_multiplicand_q[5:0];
+    weight_k_partial_q <= wide_multiplicand_q[14:0];
   end
 
   logic signed [42:0] wide_product_q;
   logic signed [35:0] narrow_product_q;
   logic [23:0]        short_product_q;
-  logic [5:0]         weight_b_q;
-  logic [14:0]        weight_k_b_q;
+  logic [5:0]         weight_product_q;
+  logic [14:0]        weight_k_product_q;
 
   always_ff @(posedge acc_clk) begin
-    wide_product_q   <= wide_product;
-    narrow_product_q <= narrow_product;
-    short_product_q  <= short_product;
-    weight_b_q       <= narrow_a_q[5:0];
-    weight_k_b_q     <= wide_a_q[14:0];
+    wide_product_q     <= 43'(wide_low_q) + (43'(wide_high_q) <<< 8);
+    narrow_product_q   <= narrow_partial_q;
+    short_product_q    <= short_partial_q;
+    weight_product_q   <= weight_partial_q;
+    weight_k_product_q <= weight_k_partial_q;
   end
 
   // ==========================================================================
@@ -242,20 +295,20 @@ module fit_acc (
   logic [51:0] p1_term;
 
   always_comb begin
-    clear   = tone_b_q & first_b_q;
-    s2_term = tone_b_q ? 32'(short_product_q) : 32'd0;
-    p0_term = tone_b_q ? 43'(narrow_product_q) : 43'd0;
-    p1_term = tone_b_q ? 52'(wide_product_q) : 52'd0;
+    clear   = tone_product_q & first_product_q;
+    s2_term = tone_product_q ? 32'(short_product_q) : 32'd0;
+    p0_term = tone_product_q ? 43'(narrow_product_q) : 43'd0;
+    p1_term = tone_product_q ? 52'(wide_product_q) : 52'd0;
   end
 
   always_ff @(posedge acc_clk) begin
-    if (tone_b_q) begin
-      if (first_b_q) begin
-        s0 <= 15'(weight_b_q);
-        s1 <= 23'(weight_k_b_q);
+    if (tone_product_q) begin
+      if (first_product_q) begin
+        s0 <= 15'(weight_product_q);
+        s1 <= 23'(weight_k_product_q);
       end else begin
-        s0 <= s0 + 15'(weight_b_q);
-        s1 <= s1 + 23'(weight_k_b_q);
+        s0 <= s0 + 15'(weight_product_q);
+        s1 <= s1 + 23'(weight_k_product_q);
       end
     end
   end
@@ -273,10 +326,9 @@ module fit_acc (
   logic                p1_carry_q;
 
   always_comb begin
-
-    s2_low_sum  = (clear ? '0 : {1'b0, s2[LOW_W-1:0]}) + {1'b0, s2_term[LOW_W-1:0]};
-    p0_low_sum  = (clear ? '0 : {1'b0, p0[LOW_W-1:0]}) + {1'b0, p0_term[LOW_W-1:0]};
-    p1_low_sum  = (clear ? '0 : {1'b0, p1[LOW_W-1:0]}) + {1'b0, p1_term[LOW_W-1:0]};
+    s2_low_sum = (clear ? '0 : {1'b0, s2[LOW_W-1:0]}) + {1'b0, s2_term[LOW_W-1:0]};
+    p0_low_sum = (clear ? '0 : {1'b0, p0[LOW_W-1:0]}) + {1'b0, p0_term[LOW_W-1:0]};
+    p1_low_sum = (clear ? '0 : {1'b0, p1[LOW_W-1:0]}) + {1'b0, p1_term[LOW_W-1:0]};
 
     s2_high_sum = {(clear ? '0 : s2[31:LOW_W]), 1'b1} + {s2_term[31:LOW_W], s2_carry_q};
     p0_high_sum = {(clear ? '0 : p0[42:LOW_W]), 1'b1} + {p0_term[42:LOW_W], p0_carry_q};
@@ -284,14 +336,14 @@ module fit_acc (
   end
 
   always_ff @(posedge acc_clk) begin
-    if (tone_b_q) begin
+    if (tone_product_q) begin
       s2[LOW_W-1:0] <= s2_low_sum[LOW_W-1:0];
       p0[LOW_W-1:0] <= p0_low_sum[LOW_W-1:0];
       p1[LOW_W-1:0] <= p1_low_sum[LOW_W-1:0];
     end
-    s2_carry_q  <= tone_b_q & s2_low_sum[LOW_W];
-    p0_carry_q  <= tone_b_q & p0_low_sum[LOW_W];
-    p1_carry_q  <= tone_b_q & p1_low_sum[LOW_W];
+    s2_carry_q   <= tone_product_q & s2_low_sum[LOW_W];
+    p0_carry_q   <= tone_product_q & p0_low_sum[LOW_W];
+    p1_carry_q   <= tone_product_q & p1_low_sum[LOW_W];
     s2[31:LOW_W] <= s2_high_sum[32-LOW_W:1];
     p0[42:LOW_W] <= p0_high_sum[43-LOW_W:1];
     p1[51:LOW_W] <= p1_high_sum[52-LOW_W:1];
@@ -304,7 +356,7 @@ module fit_acc (
   logic [67:0] nc_term;
 
   always_comb begin
-    case (step_b_q)
+    case (step_product_q)
       3'd0: begin
         d_term  = 47'(wide_product_q);
         nc_term = 68'(narrow_product_q) <<< 15;
@@ -328,7 +380,8 @@ module fit_acc (
     endcase
   end
 
-  // Step 0 starts both sums
+  // Step 0 starts both sums. It also ignores the carry registers, which
+  // hold no defined value before the first fit after reset.
   logic              start;
   logic [LOW_W:0]    d_low_sum;
   logic [LOW_W:0]    nc_low_sum;
@@ -336,17 +389,21 @@ module fit_acc (
   logic [68-LOW_W:0] nc_high_sum;
   logic              d_carry_q;
   logic              nc_carry_q;
+  logic              d_carry_in;
+  logic              nc_carry_in;
 
   always_comb begin
-    start       = step_b_q == 3'd0;
+    start       = step_product_q == 3'd0;
+    d_carry_in  = d_carry_q & ~start;
+    nc_carry_in = nc_carry_q & ~start;
     d_low_sum   = (start ? '0 : {1'b0, d[LOW_W-1:0]}) + {1'b0, d_term[LOW_W-1:0]};
     nc_low_sum  = (start ? '0 : {1'b0, nc[LOW_W-1:0]}) + {1'b0, nc_term[LOW_W-1:0]};
-    d_high_sum  = {(start ? '0 : d[46:LOW_W]), 1'b1} + {d_term[46:LOW_W], d_carry_q};
-    nc_high_sum = {(start ? '0 : nc[67:LOW_W]), 1'b1} + {nc_term[67:LOW_W], nc_carry_q};
+    d_high_sum  = {(start ? '0 : d[46:LOW_W]), 1'b1} + {d_term[46:LOW_W], d_carry_in};
+    nc_high_sum = {(start ? '0 : nc[67:LOW_W]), 1'b1} + {nc_term[67:LOW_W], nc_carry_in};
   end
 
   always_ff @(posedge acc_clk) begin
-    if (post_b_q) begin
+    if (post_product_q) begin
       d[LOW_W-1:0]  <= d_low_sum[LOW_W-1:0];
       nc[LOW_W-1:0] <= nc_low_sum[LOW_W-1:0];
       d_carry_q     <= d_low_sum[LOW_W];

@@ -52,11 +52,11 @@ Settings                                    VDD          VSS
 4. After
 --------
 
-The floorplan check then read:
+The check of the placed full design then read:
 
 ::
 
-    PASS  M7 tracks 0, 3, 6, ... reserved over the die (927 of 927)
+    PASS  M7 tracks 0, 3, 6, ... reserved over the die (1431 of 1431)
     PASS  no supply wire on a reserved M7 track (0 found)
     [INFO PSM-0040] All shapes on net VDD are connected.
     [INFO PSM-0040] All shapes on net VSS are connected.

@@ -45,10 +45,10 @@ module angle_lane_tb;
   logic [3:0]       stim_shift;
   logic [TAG_W-1:0] stim_tag;
   logic             stim_scan;
-  logic             exp_valid;
-  logic [15:0]      exp_angle;
-  logic [5:0]       exp_weight;
-  logic [TAG_W-1:0] exp_tag;
+  logic             want_valid;
+  logic [15:0]      want_angle;
+  logic [5:0]       want_weight;
+  logic [TAG_W-1:0] want_tag;
 
   string path;
   string line;
@@ -96,20 +96,20 @@ module angle_lane_tb;
         continue;
       end
       if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h", stim_valid, stim_i, stim_q,
-                  stim_shift, stim_tag, stim_scan, exp_valid, exp_angle, exp_weight,
-                  exp_tag) != 10) begin
+                  stim_shift, stim_tag, stim_scan, want_valid, want_angle, want_weight,
+                  want_tag) != 10) begin
         $fatal(1, "bad vector line: %s", line);
       end
 
       @(negedge core_clk);
-      if (out_valid !== exp_valid) begin
-        report_error($sformatf("out_valid %b, expected %b", out_valid, exp_valid));
-      end else if (exp_valid) begin
+      if (out_valid !== want_valid) begin
+        report_error($sformatf("out_valid %b, expected %b", out_valid, want_valid));
+      end else if (want_valid) begin
         checked++;
-        if (out_angle !== exp_angle || out_weight !== exp_weight || out_tag !== exp_tag) begin
+        if (out_angle !== want_angle || out_weight !== want_weight || out_tag !== want_tag) begin
           report_error($sformatf("angle %h weight %0d tag %h, expected %h %0d %h",
-                                 out_angle, out_weight, out_tag, exp_angle, exp_weight,
-                                 exp_tag));
+                                 out_angle, out_weight, out_tag, want_angle, want_weight,
+                                 want_tag));
         end
       end
 

@@ -4,7 +4,7 @@
 
 module fit_acc_tb;
 
-  localparam int DONE_CYCLES = 11;
+  localparam int DONE_CYCLES = 13;
 
   logic               core_clk = 1'b0;
   logic               rst_n;

@@ -9,7 +9,7 @@ set -euo pipefail
 unit=fit_acc
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
-build=${UNIT_BUILD_DIR:-/var/cache/uhuru_build/unit_a}/$unit
+build=${UNIT_BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit_a}/$unit
 
 # Vectors
 gen_flags=()
@@ -19,13 +19,13 @@ fi
 python3 "$here/gen_vectors.py" "$build" "${gen_flags[@]}"
 
 # Build
-verilator --binary --timing -j 4 --timescale 1ns/1ps \
+verilator --binary --timing -j 4 --timescale 1ns/1ps --x-assign unique --x-initial unique --assert \
   --top-module ${unit}_tb -Mdir "$build/obj" \
   "$repo/tests/unit/icg_model.sv" \
   "$repo/rtl/clock_gate.sv" \
   "$repo/rtl/$unit.sv" \
   "$here/${unit}_tb.sv" > "$build/verilator.log"
 
-# Run
-"$build/obj/V${unit}_tb" +vectors="$build" | tee "$build/sim.log"
+# Run, with every register that has no reset starting at a random value
+"$build/obj/V${unit}_tb" +verilator+rand+reset+2 +verilator+seed+3 +vectors="$build" | tee "$build/sim.log"
 grep -q "^UNIT PASS" "$build/sim.log"

@@ -8,7 +8,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
-build=${UNIT_BUILD_DIR:-/var/cache/uhuru_build/unit_c}/top_smoke
+build=${UNIT_BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit_c}/top_smoke
 mkdir -p "$build"
 
 # Vectors
