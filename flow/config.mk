@@ -33,6 +33,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
+# Hierarchical synthesis: ABC maps each unit on its own. Flat, ABC turned the
+# 20-bit adders of the angle lanes and trackers into long MAJ ripple chains
+# (-318 ps at placement); unit by unit the same RTL mapped with +148 to +196 ps.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
 # The largest inferred memories are constant tables (sine/cosine and
 # reciprocal seeds, up to 256 x 24 bits) that map to logic, not to flops.
 export SYNTH_MEMORY_MAX_BITS = 8192

@@ -90,7 +90,7 @@ TNS is -315,049 ps over 1,970 failing endpoints, all in ``core_clk``:
 ``u_track`` 88, ``u_phasor`` 22.
 
 Scan: eight chains of 1,144 and 1,143 flops, the 104 ``axi_clk`` flops at
-the end of chain 4 behind ``scan_lockup_4``. All 43 checks of
+the end of chain 4 behind ``scan_lockup_4``. All 47 checks of
 ``scripts/check_floorplan.tcl`` passed, among them 1,431 of 1,431 reserved M7
 tracks and no supply wire on them.
 

@@ -9,8 +9,11 @@ First synthesis of the full RTL
 ---------------
 
 ``flow/run.sh synth`` on the 22 files of ``rtl/`` as they stood when the top
-``rtl/uhuru_sync.sv`` first elaborated (a copy with its SHA-1 list was kept in
-the build folder, since the files were still changing). Settings are those of
+``rtl/uhuru_sync.sv`` first elaborated: those of commit 4aaece0, except
+``rtl/corr_lane.sv``, taken from the working tree before its next commit. A
+copy with its SHA-1 list was kept in the build folder. Later commits (PHASOR_W
+12, a four-stage correction lane, a 30-cycle solver, a two-stage wide product
+in ``fit_acc``) are not in these figures. Settings are those of
 ``flow/config.mk``: slang front end, ``CORNER = WC``, ``ASAP7_USE_VT = LVT
 SLVT``, empty ``ADDER_MAP_FILE``, ``SYNTH_ARGS = -noabc``, ABC speed script at
 1000 ps, flops from the LVT view only, DONT_USE_CELLS from ``flow/run.sh``.

@@ -9,7 +9,7 @@ M7 straps beside the reserved tracks
 ---------------
 
 ``flow/run.sh floorplan`` (ORFS floorplan step with ``flow/pdn.tcl`` and
-``flow/m7_reserve.tcl``) on the first floorplan bring-up, then a scratch
+``flow/m7_reserve.tcl``) on the first floorplans, then a scratch
 openroad session that read ``2_3_floorplan_tapcell.odb``, drew only the M6 and
 M7 straps with ``add_pdn_stripe`` under several ``-offset`` and
 ``-starts_with`` values, and printed the left edge of each M7 strap modulo the
@@ -24,9 +24,10 @@ The kit's M7 allows only the widths of its ``WIDTHTABLE`` (0.032, 0.16, 0.288,
 neither the 0.544 um strap of the stock ASAP7 recipe nor any strap wider than
 one track fits between two reserved tracks with the 0.032 um spacing.
 
-The first grid placed its M7 straps 0.016 um off the tracks, 0.016 um from the reserved wires. The scratch session
-showed why: pdngen's ``-offset`` is measured to a strap's centre line, not to
-its edge, and the grid started with VSS.
+The first grid placed its M7 straps 0.016 um off the tracks, 0.016 um from
+the reserved wires. The scratch session showed why: pdngen's ``-offset`` is
+measured to a strap's centre line, not to its edge, and the grid started with
+VSS.
 
 Left edges of the first M7 strap of each net, modulo 0.192 um (reserved wire at
 0 to 0.032 um, track 1 wire at 0.064 um, track 2 wire at 0.128 um):
@@ -52,7 +53,8 @@ Settings                                    VDD          VSS
 4. After
 --------
 
-The check of the placed full design then read:
+The check of the placed full design and ``check_power_grid`` on its
+floorplan then read:
 
 ::
 
