@@ -32,14 +32,15 @@ bench-signoff:
 
 ci-flow:
 	$(FLOW) synth
+	test -f flow/die_area.mk || $(FLOW) size
 	$(FLOW) floorplan
-	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 
 early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 check:
-	$(FLOW) check
+	UHURU_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb $(FLOW) check
 
 # ----------------------------------------------------------------------------
 # Full flow and sign-off (hours; outside CI)

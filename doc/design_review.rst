@@ -11,8 +11,11 @@ Uhuru-SYNC design review
 
 The plan was reviewed against the requirements before any RTL was written, and a second
 set of cases was worked through the plan afterwards. Each finding below gives the failing
-case, its severity, the fix and the test or run that covers it. A state of "open" means the
-covering test or run has not yet passed on the current design.
+case, its severity, the fix and the test or run that covers it. A state of "passed" means the
+covering test or run passed on the current design (model tests, signoff ``bench``); "open"
+means it has not been run or has not yet passed. DR-7 waits for the signoff timing check,
+DR-9 for the drop analysis, DR-10 for global routing, and DR-11 stands open because the
+placed design is about three times the 50,000-cell estimate (README).
 
 .. list-table::
    :header-rows: 1
@@ -31,38 +34,38 @@ covering test or run has not yet passed on the current design.
      - The reference angle coasts across faded tones; a faded tone adds only the slope and
        has zero weight
      - ``model/test_model.py`` notch tests; bench ``fades``
-     - open
+     - passed
    * - DR-2
      - A slope near half a turn flips later steps by a turn
      - high
      - The unwrapped step uses a non-wrapping copy of the slope, outside the loop
      - ``model/test_model.py`` slope tests; bench ``slopes``
-     - open
+     - passed
    * - DR-3
      - An 18-bit phase ramp leaves 64 units of error at tone 511
      - high
      - 26-bit ramp with 10 fraction bits; slope with 10 fraction bits, 8 in the record
      - ``model/test_model.py`` residual on noiseless ramps
-     - open
+     - passed
    * - DR-4
      - A correction or fit takes another measurement's line or settings
      - high
      - A context for each buffer set, the only source for fit, phasor and output;
        settings sampled at the first beat
      - bench ``backpressure`` and ``csr`` (mid-measurement settings)
-     - open
+     - passed
    * - DR-5
      - The fit-record FIFO loses a record under backpressure
      - high
      - An entry is reserved at each accepted first beat
      - bench ``backpressure``
-     - open
+     - passed
    * - DR-6
      - Counters on ``axi_clk`` miss one-cycle core events
      - medium
      - Counters count on ``core_clk``; ``csr`` reads them
      - bench ``csr``
-     - open
+     - passed
    * - DR-7
      - ``s_axis_tready`` formed from input ports misses timing
      - high
@@ -75,7 +78,7 @@ covering test or run has not yet passed on the current design.
      - Each chain's multiplier forms D and Nc; reciprocals back to back; solver budget
        30 cycles
      - bench ``workload`` figures ``fit_cycles`` and ``latency_cycles``
-     - open
+     - passed
    * - DR-9
      - The drop judged from an ideal M9 hides 1.5 to 3.2% of bump-to-strap drop
      - high
@@ -100,40 +103,40 @@ covering test or run has not yet passed on the current design.
      - low
      - Ceiling kept at twice the estimate; workload run fixed to one session back to back
      - bench ``workload``
-     - open
+     - passed
    * - R2-1
      - The plan's latency budget adds up to 80 cycles against the limit of 72
      - high
      - Solver budget cut to 30 cycles; the workload run fails when ``latency_cycles``
        exceeds 72
      - bench ``workload``
-     - open
+     - passed
    * - R2-2
      - A new measurement overwrites the context that the previous one's last tones still use
      - high
      - Each tone carries its session and last flag down the correction pipeline
      - bench ``backpressure``
-     - open
+     - passed
    * - R2-3
      - Chains unwrap a slope near half a turn on opposite branches and the joint fit averages
        them to zero
      - high
      - Every chain is seeded from one step measured on the reference chain
      - ``model/test_model.py`` case (a); bench ``slopes``
-     - open
+     - passed
    * - R2-4
      - A notch early in a session's first measurement makes the phase slip (slope still
        converging from a default of 0)
      - high
      - A session without a fit is seeded from the first measured step
      - ``model/test_model.py`` case (b); bench ``fades``
-     - open
+     - passed
    * - R2-5
      - With tone 0 faded, the first update uses the previous measurement's phase
      - high
      - A chain starts at its first unfaded tone: r and phi loaded, no slope update
      - ``model/test_model.py`` case (c); bench ``fades``
-     - open
+     - passed
 
 2. Notes carried into the design
 ================================

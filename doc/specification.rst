@@ -117,6 +117,9 @@ in the cycle the seed becomes known. For each tone k, in order:
   On a faded tone, step = slope_full >> 2, r += slope_full >> 2 (mod 2^16), the slope is held,
   and the weight is 0. In both cases phi += step - seed_int (28-bit wrap).
 
+With FADE_THRESH = 0 no tone is faded, so a chain can start on a tone of weight 0, which
+adds nothing to the sums but fixes ``k0`` and ``angle0``.
+
 The reference angle coasts across faded tones, so a notch does not make the unwrapped phase
 slip by a turn. The unwrapped step uses the non-wrapping slope, so a slope near half a turn
 does not flip later steps by a turn. The slope loop is one cycle: a carry-save reduction of
@@ -254,20 +257,23 @@ latency of at most 72 cycles from the last input tone to the first corrected ton
 budgets the latency by unit as the table below shows. Figures measured by the bench's
 ``workload`` run are given in the README with their run.
 
-==================================  ================
-Stage                               Cycles (budget)
-==================================  ================
-Input register                      1
-Angle lane                          10
-Seed stage and tracker              3
-Fit accumulators, D and Nc          14
-Solver to session write             30
-Phasor, correction lane, output     8
-Total, last tone to first output    66
-==================================  ================
+==================================  ========  ============
+Stage                               Budget    RTL
+==================================  ========  ============
+Input register                      1         1
+Angle lane                          10        10
+Seed stage and tracker              3         3
+Fit accumulators, D and Nc          14        13
+Solver to session write             30        30
+Phasor, correction lane, output     14        10
+Total, last tone to first output    72        67 (bench)
+==================================  ========  ============
 
-Because the input is released when the fit is written, the period is 512 plus about 60
-cycles, within 584.
+The RTL column gives each unit's latency and, for the total, the figure ``latency_cycles``
+measured by the bench's ``workload`` run. Because the input is released when the fit is
+written, the period is 512 cycles plus the time from the last tone to the fit, within 584.
+The fit-record FIFO never holds two reservations at once, since a first beat is accepted
+only after the previous measurement's fit has released its reservation.
 
 6. Errors and special cases
 ===========================

@@ -47,7 +47,7 @@ def sig_len(value):
 
 
 # -----------------------------------------------------------------------------
-# Angle lane: CORDIC vectoring (spec 5.2)
+# Angle lane: CORDIC vectoring (spec 4.1)
 # -----------------------------------------------------------------------------
 ATAN_TABLE = [int(math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 18) + 0.5))
               for i in range(CORDIC_ITER)]
@@ -75,7 +75,7 @@ def weight_of(magnitude, weight_shift):
 
 
 # -----------------------------------------------------------------------------
-# Reciprocal: seed table and one Newton-Raphson step (spec 5.6.1)
+# Reciprocal: seed table and one Newton-Raphson step (spec 4.6)
 # -----------------------------------------------------------------------------
 SEED_TABLE = [int(math.floor((1 << 21) / (513 + 2 * idx) + 0.5)) for idx in range(256)]
 
@@ -121,7 +121,7 @@ def align_sum(terms):
 
 
 # -----------------------------------------------------------------------------
-# Tracker and accumulation over one measurement (spec 5.3, 5.4)
+# Tracker and accumulation over one measurement (spec 4.2 to 4.4)
 # -----------------------------------------------------------------------------
 def track_and_accumulate(angles, weights, settings, seed_line):
     """angles[k][c], weights[k][c]; seed_line is the session slope (s27, 10 frac) or None.
@@ -200,7 +200,7 @@ def track_and_accumulate(angles, weights, settings, seed_line):
 
 
 # -----------------------------------------------------------------------------
-# Solver (spec 5.6)
+# Solver (spec 4.5)
 # -----------------------------------------------------------------------------
 def solve(chains, seed_known, seed_int, ref):
     """Return (degenerate, slope s27 10 frac, intercept mod 2**26 10 frac)."""
@@ -253,7 +253,7 @@ def unwrap_intercept(intercept, previous):
 
 
 # -----------------------------------------------------------------------------
-# Phasor and correction (spec 5.8, 5.9)
+# Phasor and correction (spec 4.7, 4.8)
 # -----------------------------------------------------------------------------
 def quarter_table(phasor_w):
     amp = (1 << (phasor_w - 1)) - 1
@@ -331,7 +331,7 @@ def fit_record(session, n_tones, degenerate, overlength, no_prev, slope, interce
 
 
 # -----------------------------------------------------------------------------
-# Block: sessions, settings, counters (spec 4, 6)
+# Block: sessions, settings, counters (spec 5, 6)
 # -----------------------------------------------------------------------------
 class Block:
     def __init__(self, phasor_w=PHASOR_W_DEFAULT):

@@ -24,6 +24,43 @@ name = "shift"
 sdc = ["flow/uhuru_sync.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports beyond the locked budgets (the specification, section 8)
+# ----------------------------------------------------------------------------
+# Every input, clocks included, is driven by BUFx4_ASAP7_75t_L, and every
+# output sees 5 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# rst_n is synchronous to core_clk with 400 ps outside the block.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+
+# Scan ports: a fifth of the period outside the block (200 ps in func mode,
+# where they have no function, 2 ns in shift mode at 10 ns).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Shift mode keeps the functional budgets on the other ports; the smallest,
+# 400 ps, bounds them all.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
