@@ -341,6 +341,15 @@ stage at the west edge, the four angle lanes as bands (chain 0 north), the track
 accumulators at their east end, and the solver, session state, phasor generator and fit-record
 FIFO in the centre. ``csr`` sits north-centre under the AXI4-Lite pins.
 
+The outline is derived from the synthesised netlist by ``flow/size_die.tcl``. The core area is
+the standard-cell area plus the area that scan flops add, plus the macro area, divided by
+0.52. The trial placement measured a placed cell area of 0.98 times that of the scan-swapped
+synthesised netlist, so no growth is added for placement. The core keeps the ratio of 1.6 to 1 and a margin
+of 2.16 um (eight rows) on every side for the pins, and the die width is a multiple of
+1.728 um, which is a multiple of both the 0.192 um M7 reservation pitch and the site width.
+Until RTL freeze the outline follows each synthesis. At RTL freeze it is committed in
+``flow/die_area.mk`` and does not change afterwards.
+
 Signals route on M1 to M7. Every third M7 track, counted from the die's west edge, is kept free
 over the whole block for the radio sample buses of the SoC, so the die width is a multiple of
 0.192 um and the block is placed unmirrored at an x that is a multiple of 0.192 um. The power

@@ -4,7 +4,7 @@
 # Usage: flow/run.sh size   (openroad, ORFS environment; reads 1_synth.odb,
 # writes DIE_AREA and CORE_AREA to $UHURU_SIZE_FILE)
 #
-# Core area = (cells + scan flop growth + macros) x placement growth / 52%,
+# Core area = ((cells + scan flop growth) x placement growth + macros) / 52%,
 # at 1.6:1. Core margin 2.16 um on every side: eight rows, 45 M4 and M5
 # tracks for the pins to escape, and on the 0.108 um site/M1 grid and the
 # 0.048 um M4 grid, so macros flush with the core keep their M4 pins on track.
@@ -14,8 +14,10 @@
 set utilisation   0.52
 set aspect        1.6
 set margin        2.16
-# taps, port buffers and placement repair, over the scan-swapped netlist
-set place_growth  1.10
+# Taps, port buffers and placement repair, over the scan-swapped netlist.
+# The trial placement after hierarchical synthesis measured 0.98 (repair
+# removed more buffers than it added), so no growth is assumed.
+set place_growth  1.00
 set width_step    1.728
 set height_step   2.16
 
