@@ -3,7 +3,7 @@
 # run.sh : drive ORFS for uhuru_sync into the build folder
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
-#   STAGE: synth, size, floorplan, place, report, check, all (synth to check),
+#   STAGE: synth, size, floorplan, place, report, check, endpoints, all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
 
@@ -70,6 +70,15 @@ case $stage in
         ;;
     check)
         run_tcl "$project_dir/scripts/check_floorplan.tcl" 3_uhuru_check "$@"
+        ;;
+    endpoints)
+        results=$WORK_HOME/results/asap7/uhuru_sync/$FLOW_VARIANT
+        export UHURU_ODB=${UHURU_ODB:-$results/3_place.odb}
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        export UHURU_ENDS=$WORK_HOME/reports/asap7/uhuru_sync/$FLOW_VARIANT/uhuru_endpoints.txt
+        SIGNOFF_MODE=func run_tcl "$project_dir/scripts/report_endpoints.tcl" 3_uhuru_endpoints "$@"
+        python3 "$project_dir/scripts/slack_by_unit.py" "$UHURU_ENDS" \
+            > "$WORK_HOME/reports/asap7/uhuru_sync/$FLOW_VARIANT/uhuru_slack_by_unit.rpt"
         ;;
     all)
         "$0" synth "$@"

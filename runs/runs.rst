@@ -1,0 +1,21 @@
+.. ============================================================================
+.. runs.rst : table of the flow runs
+.. ============================================================================
+
+Runs
+====
+
+Each row is one run of ``flow/run.sh``. Slacks are at SS in func mode with placement
+parasitics and ideal clocks unless the stage says otherwise. A dash means the figure does not
+exist at that stage. The record of each run that decided something is named in the last
+column.
+
+====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
+Run                   Commit     Stage       WNS (ps)      TNS (ps)   Hold      GRT    Cell area   Record
+                                                                      (ps)      overf. (um2)
+====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
+first placement       4aaece0    placement   -330.7        -315,049   --        --     18,390      ``first_placement.rst``
+trial placement       7f05978    placement   -1.4          -1.4       --        --     17,849      ``trial_placement.rst``
+====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
+
+DRC counts are not given, since no run has been routed.
