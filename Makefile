@@ -10,11 +10,11 @@ FLOW    := flow/run.sh
 RESULTS := build/flow/results/asap7/uhuru_sync/base
 THREADS ?= 8
 
-.PHONY: test model-test vectors-check unit bench-signoff mutants ci-flow early check \
+.PHONY: test model-test vectors-check unit bench-signoff ci-flow early check \
         flow route signoff views clean
 
 # ----------------------------------------------------------------------------
-# CI: model, bench, synthesis through global placement, early constraints
+# CI: model, bench, synthesis through detailed placement, early constraints
 # ----------------------------------------------------------------------------
 test: model-test vectors-check unit bench-signoff ci-flow early check
 
@@ -34,13 +34,14 @@ ci-flow:
 	$(FLOW) synth
 	test -f flow/die_area.mk || $(FLOW) size
 	$(FLOW) floorplan
-	$(FLOW) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+	$(FLOW) place
 
 early:
-	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
+# Detailed placement is included: before legalisation the SRAM keep-outs hold cells.
 check:
-	UHURU_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb $(FLOW) check
+	$(FLOW) check
 
 # ----------------------------------------------------------------------------
 # Full flow and sign-off (hours; outside CI)
@@ -54,8 +55,11 @@ route:
 signoff: route
 	signoff run $(CONFIG) -j $(THREADS)
 
-views: route
-	$(FLOW) views
+# The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) need the routed
+# database of the first full pass, which does not exist yet.
+views:
+	@echo "views: not built yet: the flow stops at detailed placement"
+	@exit 1
 
 clean:
 	rm -rf build/flow build/signoff
