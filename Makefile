@@ -28,7 +28,7 @@ unit:
 	for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
 
 bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j 4
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
 
 ci-flow:
 	$(FLOW) synth

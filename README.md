@@ -104,9 +104,10 @@ signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosy
 
 - `.ci/run`: the CI entry point. It runs `make test`.
 - `make test`: model tests, vector check, unit benches, `signoff run --only
-  lock,design,bench,mutants`, synthesis, floorplan and global placement, `signoff run --early`
-  on the placed database, and `scripts/check_floorplan.tcl`.
+  lock,design,bench,coverage,mutants`, synthesis, floorplan and placement through detailed
+  placement, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
 - `make flow`: synthesis through detailed placement with reports.
-- `make signoff`: the whole flow and a whole sign-off run (hours; outside CI).
+- `make signoff`: the whole flow and a whole sign-off run (hours; outside CI). It cannot pass
+  yet, since the flow's routing stages have not been run (see `signoff/pending`).
 
 Every result goes under `build/`.
