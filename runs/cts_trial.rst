@@ -27,7 +27,7 @@ Setup TNS, func, SS (ps)               -1.4                 -586.7
 Failing setup endpoints, func          1                    46
 Worst hold slack, func, SS (ps)        --                   +7.2
 Hold buffers inserted                  --                   7,122
-Cell area (um2)                        17,849               about 18,390
+Cell area (um2)                        17,849               18,386
 Step time                              --                   19 min 27 s
 =====================================  ===================  ===================
 
