@@ -17,6 +17,7 @@ Run                   Commit     Stage       WNS (ps)      TNS (ps)   Hold      
 first placement       4aaece0    placement   -330.7        -315,049   --        --     18,390      ``first_placement.rst``
 trial placement       7f05978    placement   -1.4          -1.4       --        --     17,849      ``trial_placement.rst``
 clock tree trial      7f05978    cts         -33.3         -586.7     +7.2 SS   --     --          ``cts_trial.rst``
+placement             dd6f48e    placement   +14.9         0          --        --     17,836      ``placement.rst``
 ====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
 
 DRC counts are not given, since no run has been routed.

@@ -5,6 +5,8 @@
 #   UHURU_ODB: placed database; UHURU_ENDS: output file
 #   SIGNOFF_MODE=func selects the functional mode of flow/uhuru_sync.sdc.
 
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(UHURU_ODB)
 read_sdc $::env(UHURU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

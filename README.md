@@ -8,15 +8,15 @@ measurement. It is one flat block in ASAP7 at 1.0 GHz with eight `fakeram_256x64
 
 ![Placed layout](runs/place_layout.png)
 
-The picture is the placed design of the trial placement (`runs/trial_placement.rst`): the eight SRAMs as four facing pairs in the east part, the standard cells elsewhere, the power grid hidden.
+The picture is the placed design of `runs/placement.rst`: the eight SRAMs as four facing pairs in the east part, the standard cells elsewhere, the power grid hidden.
 
 ## Status
 
 The design is **not signed off**. RTL, bench, model, constraints and the flow through
 placement exist at full size. Clock tree, routing, GDS and a whole sign-off run are not done.
 Function figures come from `signoff run --only lock,design,bench,coverage,mutants` on the RTL
-of commit `b2c0662` (coverage on `4aaece0`). Layout figures come from the trial placement, flow
-of commit `7f05978` on the same RTL.
+of commit `b2c0662`. Layout figures come from the placement of
+`runs/placement.rst`, flow of commit `dd6f48e` on the same RTL. The RTL has not changed since.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -24,12 +24,14 @@ of commit `7f05978` on the same RTL.
 | Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff bench, `workload` |
 | Last tone in to fit record | (plan: fit within 72) | 58 cycles | signoff bench, `workload` |
 | Bench runs | all pass | 10 of 10 | signoff `bench` |
-| Line coverage / branch coverage | 90% / 90% | 99.3% / 98.5% | signoff `coverage` (commit 4aaece0) |
+| Line coverage / branch coverage | 90% / 90% | 99.4% / 98.5% | signoff `coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff `mutants` |
-| Placed cells | about 50,000 | 141,756 (2.8 times) | `runs/trial_placement.rst` |
-| Setup slack at SS, placement, ideal clocks | at least -50 ps at this stage | -1.4 ps (one endpoint) | `runs/trial_placement.rst` |
-| SLVT share | at most 32% | 16.3% | `runs/trial_placement.rst` |
-| Utilisation | 52% | 47.8% (outline rule corrected since) | `runs/trial_placement.rst` |
+| Placed cells | about 50,000 | 141,591 (2.8 times) | `runs/placement.rst` |
+| Setup slack at SS, placement, ideal clocks | at least -50 ps at this stage | +14.9 ps | `runs/placement.rst` |
+| Setup slack at SS after a trial clock tree | 0 ps at sign-off | -33.3 ps (46 endpoints) | `runs/cts_trial.rst` |
+| SLVT share | at most 32% | 16.3% | `runs/placement.rst` |
+| Utilisation | 52% | 51.5% | `runs/placement.rst` |
+| Densest 20 um window | at most 60% | 54.2% | `runs/placement.rst` |
 | Static IR drop | within 3% | not run | -- |
 | Hold, DRC, LVS, antennas | clean | not run | -- |
 
@@ -46,9 +48,14 @@ Closed:
   (`flow/`), with the floorplan, pin order, M7 track reservation, power grid and scan.
 
 Open:
+- Mutant 15 in the fit-record FIFO (`reserved_q[1]` stuck at 0) survives because two
+  reservations can never be outstanding (`doc/specification.rst` section 5.5); no test can
+  reach it.
 - Size: the design is far above the estimate of about 50,000 placed cells (see below).
-- The outline of the trial placement gave 47.8% utilisation. The sizing rule was corrected
-  (no placement growth), and the placement on it has not been reported yet.
+- After a trial clock tree, setup misses by 33.3 ps at SS and the flow-mode SDC still times
+  `scan_en` and the scan ports at 1 ns (`runs/cts_trial.rst`).
+- `m_axis_tready` and `m_fit_tready` reach the output FIFOs' pop logic before a flop, against
+  the plan's rule that every input goes into a flop near its pin (114.7 ps of slack).
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run.
 - The outline is not frozen. It is recomputed from each synthesis until RTL freeze.
 
