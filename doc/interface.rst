@@ -142,11 +142,18 @@ beat appears until a new measurement has been received.
 ============
 
 The register file is an AXI4-Lite slave on ``axi_clk``, with 8-bit byte addresses and
-32-bit data. A write updates a field only when ``s_axil_wstrb[0]`` is 1. Writes to read-only
-registers and to unused addresses are ignored; unused addresses read 0. Both responses
-are always OKAY. The write address and write data channels are accepted independently
-and a response is given once both have arrived. When a read and a write are accepted in
-the same cycle, the read returns the value from before the write.
+32-bit data. Addresses are decoded on bits [7:2]. A write updates a field only when
+``s_axil_wstrb[0]`` is 1. Writes to read-only registers and to unused addresses are ignored;
+unused addresses read 0. Both responses are always OKAY. The write address and write data
+channels are accepted independently, the write takes effect on the edge that accepts the
+later of the two, and a response is given then. Neither channel is accepted while a write
+response waits. One read is handled at a time, and its data is sampled on the edge that
+accepts the address. When a read and a write are accepted in the same cycle, the read returns
+the value from before the write.
+
+A settings write applies to every measurement whose first beat is accepted 8 ``core_clk``
+cycles or more after its write response. A write that lands nearer to a first beat may apply
+to that measurement or to the next one.
 
 ===========  =================  ====  =======  ====================================================
 Address      Name               Type  Reset    Fields
@@ -170,7 +177,13 @@ Address      Name               Type  Reset    Fields
                                                16 integer bits, 4 turn bits)
 ===========  =================  ====  =======  ====================================================
 
+``SESSION_HI`` read before any ``SESSION_LO`` read returns an undefined value, since the
+snapshot register is not reset.
+
 The counters count on ``core_clk``. ``MEAS_COUNT`` and ``DEGEN_COUNT`` advance when a fit
 completes and ``OVERLEN_COUNT`` when an overlength measurement is closed. A session clear
 wins over a fit in flight: a fit of a measurement that started before the clear is not
-written to the session state, though its record and correction use it as usual.
+written to the session state, though its record and correction use it as usual. A clear that
+lands in the cycle of a first beat counts as landing before that measurement: the measurement
+sees its session as holding no fit, and its fit is written. When ``enable`` falls between
+measurements, ``s_axis_tready`` falls with it.

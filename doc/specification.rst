@@ -371,12 +371,20 @@ Run              Purpose
 workload         Back-to-back 512-tone measurements of one session; throughput and
                  latency figures; activity for power
 sessions         Alternating sessions, seeding, intercept wrap
-backpressure     Long output stalls, same-session measurements, records held
+backpressure     Long output stalls, same-session measurements, records held, a record
+                 popped in the cycle the next one is pushed
 gaps             Random input gaps
 lengths          N = 1, 2, 3, 511, 512, overlength and missing TLAST
 fades            Notches, fade at tone 0, faded chain and reference chain
 slopes           Slopes near plus and minus half a turn a tone
-csr              Registers, counters, mid-measurement settings, read-back, enable
+csr              Registers, counters, mid-measurement settings (a TRACK_SHIFT change on
+                 noisy measurements among them), read-back, enable
 clear            Session clear with a fit in flight and while idle
 reset            Reset mid-stream, minimum length, access after reset
 ===============  ==================================================================
+
+The runs reach 99.4% of the RTL's lines and 98.5% of its branches, and catch 29 of 30 mutants
+over all modules and 20 of 20 in control logic (signoff ``coverage`` and ``mutants``). The one
+survivor holds bit 1 of the fit-record FIFO's reservation count at 0. That bit is never set,
+because a first beat is accepted only after the previous fit has released its reservation
+(section 5.5), so no input sequence can show the mutant.
