@@ -14,4 +14,4 @@ foreach layer $hidden {
 }
 lappend options -display_option [list "Misc/Scale bar" true]
 
-save_image {*}$options -resolution 0.2 $::env(UHURU_PNG)
+save_image {*}$options -resolution 0.25 $::env(UHURU_PNG)
