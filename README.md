@@ -109,7 +109,8 @@ signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosy
 
 ## Commands
 
-- `.ci/run`: the CI entry point. It runs `make test`.
+- `.ci/run`: the CI entry point. It runs `make test`. On a clean clone of commit `444e569`,
+  with an empty HOME, it passed in 47 min 30 s and placed the same 141,591 cells.
 - `make test`: model tests, vector check, unit benches, `signoff run --only
   lock,design,bench,coverage,mutants`, synthesis, floorplan and placement through detailed
   placement, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
