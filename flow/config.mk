@@ -97,3 +97,14 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export UHURU_SDC              = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+# The tree is routed on M5 to M7, as cts_pre.tcl estimates it
+export MIN_CLK_ROUTING_LAYER  = M5
+
+# ----------------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+# Stage metrics take about six minutes a stage at 140,000 cells; the
+# project's own reports and sign-off give the figures.
+export SKIP_REPORT_METRICS  = 1

@@ -3,7 +3,8 @@
 # run.sh : drive ORFS for uhuru_sync into the build folder
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
-#   STAGE: synth, size, floorplan, place, report, check, endpoints, all (synth to check),
+#   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze,
+#          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
 
@@ -67,6 +68,10 @@ case $stage in
         ;;
     report)
         run_tcl "$flow_dir/report_place.tcl" 3_uhuru_report "$@"
+        ;;
+    freeze)
+        export UHURU_PLACE_ODB=${UHURU_PLACE_ODB:-$WORK_HOME/results/asap7/uhuru_sync/$FLOW_VARIANT/3_place.odb}
+        run_tcl "$flow_dir/freeze_outline.tcl" 3_uhuru_freeze "$@"
         ;;
     check)
         run_tcl "$project_dir/scripts/check_floorplan.tcl" 3_uhuru_check "$@"

@@ -101,9 +101,15 @@ set_input_delay  {*}$core_outside -min 0            [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0            [get_ports {scan_out[*]}]
 
-# Scan enable is a constant in both sign-off modes; the flow times its tree
-# with the reset's budget.
+# Scan enable is a constant in both sign-off modes; the flow leaves it free.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
+
+    # Flow mode only. Setup from scan_en and through the scan ports is taken
+    # out at 1 ns, because these paths never run at 1 GHz: func mode holds
+    # scan_en at 0, and shift mode times them at 10 ns. Hold stays, so the
+    # flow still repairs the shift paths' hold.
+    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
 }

@@ -54,7 +54,21 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $used / $core_area}]
 verdict [expr {abs($utilisation - 52.0) <= 4.0}] \
-    [format "utilisation %.1f%% (target 52%%, +-4 before freeze)" $utilisation]
+    [format "utilisation %.1f%% (target 52%%, +-4 after placement)" $utilisation]
+
+# Frozen outline, once flow/die_area.mk is committed
+set frozen_file [file join [file dirname [file dirname [file normalize [info script]]]] flow die_area.mk]
+if {[file exists $frozen_file]} {
+    set frozen [open $frozen_file]
+    set frozen_die ""
+    foreach line [split [read $frozen] "\n"] {
+        regexp {^export DIE_AREA\s*=\s*(.*)$} $line -> frozen_die
+    }
+    close $frozen
+    set die_now [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+    set die_frozen [format "%.3f %.3f %.3f %.3f" {*}$frozen_die]
+    verdict [expr {$die_now eq $die_frozen}] "die $die_now equals the frozen outline ($die_frozen)"
+}
 
 set die_width [um [$die dx]]
 verdict [expr {abs($die_width / 0.192 - round($die_width / 0.192)) < 1e-6}] \
