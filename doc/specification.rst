@@ -301,7 +301,9 @@ Reset mid-stream                Measurements in flight are lost; see ``doc/inter
 ``core_clk`` (1.0 GHz) clocks every unit but ``csr``, which runs on ``axi_clk`` (500 MHz).
 Both come from one source with aligned rising edges and are timed together, so the register
 settings, the counters and the session read-back cross between them as ordinary paths within
-one 1 ns cycle. The ``axi_clk`` tree is balanced to ``core_clk``'s insertion delay. The reset
+one 1 ns cycle. The ``axi_clk`` tree is balanced to ``core_clk``'s insertion delay: after the tree is built, a
+chain of ``BUFx4_ASAP7_75t_L`` is put at the ``axi_clk`` root until its mean insertion is
+within half a stage of ``core_clk``'s at SS (``flow/clock_balance.tcl``). The reset
 ``rst_n`` is synchronous, registered once in each domain, and clears control state only.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with the
@@ -310,6 +312,11 @@ each fit accumulator and the solver. Every flop is replaced by a scan flop after
 eight chains balanced within one flop are stitched by location after global placement, with a
 lockup latch where a chain passes from one clock's tree to the other's. SRAM ``ce_in`` is held
 low while ``scan_en`` is high.
+
+The tree uses ``BUFx12``, ``BUFx8`` and ``BUFx4`` (LVT) and is routed on M5 to M7. Each clock
+gate drives a branch of its own. The SRAMs are clocked through the buffer sets' gates, so they
+sit on gated branches and are not moved to the register tree. Their arrival is checked against
+the register mean after the tree instead (``scripts/clock_report.tcl``).
 
 8. Interface assumptions for timing
 ===================================
@@ -341,14 +348,20 @@ stage at the west edge, the four angle lanes as bands (chain 0 north), the track
 accumulators at their east end, and the solver, session state, phasor generator and fit-record
 FIFO in the centre. ``csr`` sits north-centre under the AXI4-Lite pins.
 
-The outline is derived from the synthesised netlist by ``flow/size_die.tcl``. The core area is
-the standard-cell area plus the area that scan flops add, plus the macro area, divided by
-0.52. The trial placement measured a placed cell area of 0.98 times that of the scan-swapped
-synthesised netlist, so no growth is added for placement. The core keeps the ratio of 1.6 to 1 and a margin
+The outline was fixed from the placed, scan-inserted netlist by ``flow/freeze_outline.tcl``
+and is committed in ``flow/die_area.mk``. The core area is the area of the placed cells, taps
+and macros (23,620.1 um2) divided by 0.52. The core keeps the ratio of 1.6 to 1 and a margin
 of 2.16 um (eight rows) on every side for the pins, and the die width is a multiple of
 1.728 um, which is a multiple of both the 0.192 um M7 reservation pitch and the site width.
-Until RTL freeze the outline follows each synthesis. At RTL freeze it is committed in
-``flow/die_area.mk`` and does not change afterwards.
+The frozen outline is given in the table below. It does not change after RTL freeze.
+
+=========================  ======================================
+Item                       Value
+=========================  ======================================
+Die                        274.752 x 172.800 um (47,477.1 um2)
+Core                       270.432 x 168.480 um, origin (2.160, 2.160)
+Utilisation when frozen    51.8% (cells, taps and macros)
+=========================  ======================================
 
 Signals route on M1 to M7. Every third M7 track, counted from the die's west edge, is kept free
 over the whole block for the radio sample buses of the SoC, so the die width is a multiple of

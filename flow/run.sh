@@ -3,7 +3,7 @@
 # run.sh : drive ORFS for uhuru_sync into the build folder
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
-#   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze,
+#   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, views,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -72,6 +72,16 @@ case $stage in
     freeze)
         export UHURU_PLACE_ODB=${UHURU_PLACE_ODB:-$WORK_HOME/results/asap7/uhuru_sync/$FLOW_VARIANT/3_place.odb}
         run_tcl "$flow_dir/freeze_outline.tcl" 3_uhuru_freeze "$@"
+        ;;
+    clocks)
+        # UHURU_ODB and UHURU_OUT name the database and the report; CORNERS=slow or fast
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        run_tcl "$project_dir/scripts/clock_report.tcl" uhuru_clocks "$@"
+        ;;
+    views)
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        export UHURU_VIEWS_DIR=${UHURU_VIEWS_DIR:-$project_dir/build/views}
+        run_tcl "$flow_dir/views.tcl" 6_uhuru_views "$@"
         ;;
     check)
         run_tcl "$project_dir/scripts/check_floorplan.tcl" 3_uhuru_check "$@"

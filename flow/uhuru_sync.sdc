@@ -60,7 +60,11 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driver, since the
+# abstract would count its delay into every arc (flow/views.tcl).
+if {![info exists ::env(UHURU_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -18,6 +18,9 @@ first placement       4aaece0    placement   -330.7        -315,049   --        
 trial placement       7f05978    placement   -1.4          -1.4       --        --     17,849      ``trial_placement.rst``
 clock tree trial      7f05978    cts         -33.3         -586.7     +7.2 SS   --     --          ``cts_trial.rst``
 placement             dd6f48e    placement   +14.9         0          --        --     17,836      ``placement.rst``
+frozen placement      dc8eccb    placement   +7.9          0          --        --     17,836      ``clock_tree.rst``
+clock tree            dc8eccb    cts         +0.15 (flow)  0          met       --     --          ``clock_tree.rst``
+global route          dc8eccb    grt         +0.02 (flow)  0          met       0      --          ``clock_tree.rst``
 ====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
 
 DRC counts are not given, since no run has been routed.

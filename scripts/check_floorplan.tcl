@@ -107,6 +107,52 @@ dict for {key area} $filled {
 }
 verdict [expr {$worst <= 0.60}] [format "densest 20 um window %.1f%% of its free area (limit 60%%)" [expr {100 * $worst}]]
 
+# Density by floorplan region: cell area (by centre) over the region's free area
+set sram_x0 [$core xMax]
+set sram_x1 [$core xMin]
+set north_y0 [$core yMax]
+set south_y1 [$core yMin]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set sram_x0 [expr {min($sram_x0, [$box xMin])}]
+    set sram_x1 [expr {max($sram_x1, [$box xMax])}]
+    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+        set north_y0 [expr {min($north_y0, [$box yMin])}]
+    } else {
+        set south_y1 [expr {max($south_y1, [$box yMax])}]
+    }
+}
+set regions [list \
+    west      [list [$core xMin] [$core yMin] $sram_x0 [$core yMax]] \
+    band      [list $sram_x0 $south_y1 $sram_x1 $north_y0] \
+    north_row [list $sram_x0 $north_y0 $sram_x1 [$core yMax]] \
+    south_row [list $sram_x0 [$core yMin] $sram_x1 $south_y1] \
+    east      [list $sram_x1 [$core yMin] [$core xMax] [$core yMax]]]
+foreach {region box} $regions {
+    lassign $box x0 y0 x1 y1
+    set free [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    foreach inst $macros {
+        set mbox [$inst getBBox]
+        set dx [expr {min($x1, [$mbox xMax]) - max($x0, [$mbox xMin])}]
+        set dy [expr {min($y1, [$mbox yMax]) - max($y0, [$mbox yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set free [expr {$free - double($dx) * $dy}]
+        }
+    }
+    set area 0.0
+    foreach inst $cells {
+        set cbox [$inst getBBox]
+        set cx [expr {([$cbox xMin] + [$cbox xMax]) / 2}]
+        set cy [expr {([$cbox yMin] + [$cbox yMax]) / 2}]
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+            set area [expr {$area + double([$cbox getDX]) * [$cbox getDY]}]
+        }
+    }
+    set density [expr {$free > 0 ? $area / $free : 0.0}]
+    verdict [expr {$density <= 0.60}] [format "region %-9s %.1f x %.1f um, density %.1f%% of its free area (limit 60%%)" \
+        $region [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {100 * $density}]]
+}
+
 # ----------------------------------------------------------------------------
 # SRAM pairs
 # ----------------------------------------------------------------------------

@@ -1,0 +1,53 @@
+.. ============================================================================
+.. own_checks_negative.rst : clock and M7 checks on bad inputs
+.. ============================================================================
+
+Clock and M7 track checks on bad inputs
+=======================================
+
+Each of the project's own checks below was run once on an input that it must reject. The
+floorplan check is recorded in ``runs/check_floorplan_negative.rst`` and the gate-level
+checks in ``runs/gate_checks_negative.rst``.
+
+1. Clock balance (``scripts/clock_report.tcl``)
+-----------------------------------------------
+
+The check fails when the mean insertions of ``axi_clk`` and ``core_clk`` differ by more than
+25 ps. The bad input is the trial tree of ``runs/cts_trial.rst``, built before
+``flow/clock_balance.tcl`` existed:
+
+::
+
+    UHURU_ODB=build/flow/results/asap7/uhuru_sync/trial1/4_cts.odb \
+        flow/run.sh clocks FLOW_VARIANT=trial1 CORNERS=slow
+
+The report's last line and the tool's error were:
+
+::
+
+    FAIL  axi_clk mean insertion -314.2 ps from core_clk's (limit 25 ps)
+    Error: clock_report.tcl, 135 FLW-0923
+
+The run exited with status 2. The same check passes on the balanced tree of
+``runs/clock_tree.rst`` (+11.6 ps at SS, -2.9 ps at FF).
+
+2. Reserved M7 tracks (``scripts/check_m7_tracks.py``)
+------------------------------------------------------
+
+Two hand-written DEF files in ``tests/cases/m7_tracks/`` hold an M7 supply strap, and a signal
+net that climbs from M6 to M7 through ``VIA67`` at x = 0.080 um, which is a free track.
+``bad.def`` adds a net with an M7 wire at x = 0.208 um, which is a reserved track.
+
+::
+
+    python3 scripts/check_m7_tracks.py tests/cases/m7_tracks/bad.def \
+        $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
+    FAIL  bad_net: M7 wire x 0.208 to 0.208 um
+    check_m7_tracks: 3 M7 wires, 1 shapes on reserved tracks          (exit 1)
+
+    python3 scripts/check_m7_tracks.py tests/cases/m7_tracks/good.def ...
+    check_m7_tracks: 2 M7 wires, 0 shapes on reserved tracks          (exit 0)
+
+A first version of ``good.def`` put the via at x = 0.225 um. The check flagged it, since the
+via's M7 pad (0.209 to 0.241 um) overlaps the reserved track at 0.208 um (0.192 to
+0.224 um). The probe was wrong, not the check, and the via was moved.
