@@ -9,6 +9,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/uhuru_sync.toml
 FLOW    := flow/run.sh
 RESULTS := build/flow/results/asap7/uhuru_sync/base
+FINAL   := build/flow/results/asap7/uhuru_sync/eco
 THREADS ?= 8
 
 .PHONY: test model-test vectors-check unit bench-signoff ci-flow early check \
@@ -47,28 +48,30 @@ check:
 # ----------------------------------------------------------------------------
 # Full flow and sign-off (hours; outside CI)
 # ----------------------------------------------------------------------------
-# Synthesis through placement at 8 threads, the tree through GDS at 12.
+# Synthesis through placement at 8 threads, the tree through GDS at 12, and
+# the post-route ECO stage (variant eco) at 8.
 flow:
 	$(FLOW) all
 
 route: flow
 	NUM_CORES=12 $(FLOW) finish
+	NUM_CORES=8 $(FLOW) eco
 
 # The project's own measurements on the routed block, into build/measure
 measure: route
 	mkdir -p build/measure
-	UHURU_ODB=$(CURDIR)/$(RESULTS)/6_final.odb $(FLOW) check | tee build/measure/check_final.log
+	UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb $(FLOW) check | tee build/measure/check_final.log
 	grep -q "check_floorplan: 0 failed" build/measure/check_final.log
-	python3 scripts/check_m7_tracks.py $(RESULTS)/6_final.def $$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	python3 scripts/check_m7_tracks.py $(FINAL)/6_final.def $$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 		| tee build/measure/m7_tracks.log
 	for corner in slow fast; do \
-		UHURU_ODB=$(CURDIR)/$(RESULTS)/6_final.odb UHURU_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+		UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb UHURU_SPEF=$(CURDIR)/$(FINAL)/6_final.spef \
 		UHURU_OUT=$(CURDIR)/build/measure/clocks_$$corner.rpt NUM_CORES=4 \
 		$(FLOW) clocks CORNERS=$$corner || exit 1; \
 	done
-	bash scripts/scan_flush.sh $(RESULTS)/6_final.v | tee build/measure/scan_flush.log
+	bash scripts/scan_flush.sh $(FINAL)/6_final.v | tee build/measure/scan_flush.log
 	bash scripts/reset_x.sh $(RESULTS)/1_2_yosys.v | tee build/measure/reset_x_synth.log
-	bash scripts/reset_x.sh $(RESULTS)/6_final.v | tee build/measure/reset_x_final.log
+	bash scripts/reset_x.sh $(FINAL)/6_final.v | tee build/measure/reset_x_final.log
 
 signoff: route measure
 	signoff run $(CONFIG) -j $(THREADS)
@@ -76,11 +79,11 @@ signoff: route measure
 # Hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each),
 # final netlist, SPEF and the SDC, into build/views
 views: route
-	NUM_CORES=4 $(FLOW) views CORNERS=slow
-	NUM_CORES=4 $(FLOW) views CORNERS=fast
-	cp $(RESULTS)/6_final.gds build/views/uhuru_sync.gds
-	cp $(RESULTS)/6_final.v build/views/uhuru_sync.v
-	cp $(RESULTS)/6_final.spef build/views/uhuru_sync.spef
+	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=eco CORNERS=slow
+	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=eco CORNERS=fast
+	cp $(FINAL)/6_final.gds build/views/uhuru_sync.gds
+	cp $(FINAL)/6_final.v build/views/uhuru_sync.v
+	cp $(FINAL)/6_final.spef build/views/uhuru_sync.spef
 	cp flow/uhuru_sync.sdc build/views/uhuru_sync.sdc
 
 clean:

@@ -13,9 +13,8 @@ The plan was reviewed against the requirements before any RTL was written, and a
 set of cases was worked through the plan afterwards. Each finding below gives the failing
 case, its severity, the fix and the test or run that covers it. A state of "passed" means the
 covering test or run passed on the current design (model tests, signoff ``bench``); "open"
-means it has not been run or has not yet passed. DR-7 waits for the signoff timing check,
-DR-9 for the drop analysis, DR-10 for global routing, and DR-11 stands open because the
-placed design is about three times the 50,000-cell estimate (README).
+means it has not been run or has not yet passed. DR-11 stands open because the placed design
+is about three times the 50,000-cell estimate (README).
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +69,9 @@ placed design is about three times the 50,000-cell estimate (README).
      - ``s_axis_tready`` formed from input ports misses timing
      - high
      - ``s_axis_tready`` from one flop; next value from registered state and TLAST only
-     - signoff ``timing`` (no port-to-port path)
-     - open
+     - signoff ``constrained`` and ``slack`` on the routed block (no port-to-port path;
+       ``runs/routing.rst``)
+     - passed
    * - DR-8
      - The fit's latency had no margin with one shared multiplier
      - high
@@ -83,14 +83,15 @@ placed design is about three times the 50,000-cell estimate (README).
      - The drop judged from an ideal M9 hides 1.5 to 3.2% of bump-to-strap drop
      - high
      - Drop judged from bumps at 50 um pitch per rail (``[power] sources``)
-     - signoff ``ir``
-     - open
+     - signoff ``ir``: 2.04% (``runs/routing.rst``)
+     - passed
    * - DR-10
      - The band between the macro rows was over-full (about 80% final)
      - medium
      - The band holds only the correction lanes; final density at most 60% by region
-     - ``scripts/check_floorplan.py`` density by region; global-route overflow
-     - open
+     - ``scripts/check_floorplan.tcl`` density by region: at most 50.8% routed;
+       global-route overflow 0 (``runs/clock_tree.rst``, ``runs/routing.rst``)
+     - passed
    * - DR-11
      - The size was estimated before scan and repair
      - medium

@@ -303,7 +303,10 @@ Both come from one source with aligned rising edges and are timed together, so t
 settings, the counters and the session read-back cross between them as ordinary paths within
 one 1 ns cycle. The ``axi_clk`` tree is balanced to ``core_clk``'s insertion delay: after the tree is built, a
 chain of ``BUFx4_ASAP7_75t_L`` is put at the ``axi_clk`` root until its mean insertion is
-within half a stage of ``core_clk``'s at SS (``flow/clock_balance.tcl``). The reset
+within half a stage of ``core_clk``'s at SS (``flow/clock_balance.tcl``). The routed trees
+come out faster than the placement estimate, so the post-route ECO stage takes stages off the
+chain again, judged on the extracted parasitics (``flow/eco.tcl``). The two mean insertions
+must then lie within 25 ps of each other at SS and at FF (``scripts/clock_report.tcl``). The reset
 ``rst_n`` is synchronous, registered once in each domain, and clears control state only.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with the

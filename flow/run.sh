@@ -3,7 +3,7 @@
 # run.sh : drive ORFS for uhuru_sync into the build folder
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
-#   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, views,
+#   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, views, eco,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -77,6 +77,12 @@ case $stage in
         # UHURU_ODB and UHURU_OUT name the database and the report; CORNERS=slow or fast
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$project_dir/scripts/clock_report.tcl" uhuru_clocks "$@"
+        ;;
+    eco)
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        run_tcl "$flow_dir/eco.tcl" 6_uhuru_eco "$@"
+        FLOW_VARIANT=eco orfs do-6_report FLOW_VARIANT=eco "$@"
+        FLOW_VARIANT=eco orfs do-gds FLOW_VARIANT=eco "$@"
         ;;
     views)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc

@@ -21,6 +21,8 @@ placement             dd6f48e    placement   +14.9         0          --        
 frozen placement      dc8eccb    placement   +7.9          0          --        --     17,836      ``clock_tree.rst``
 clock tree            dc8eccb    cts         +0.15 (flow)  0          met       --     --          ``clock_tree.rst``
 global route          dc8eccb    grt         +0.02 (flow)  0          met       0      --          ``clock_tree.rst``
+routed, sign-off      02d6903    route       -4.0          -6.9       -15.4 SS  0      18,641      ``routing.rst``
 ====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
 
-DRC counts are not given, since no run has been routed.
+Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC
+count is 0 judged markers, with the stock blocks' rules set aside as sign-off does.

@@ -44,6 +44,10 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Filler and decap cells of the routed block are not placed logic
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set used [expr {$used + $area}]
     if {[$master isBlock]} {
@@ -280,25 +284,40 @@ verdict [expr {$supply_top eq "M9"}] "supply grid reaches M9"
 # Scan chains
 # ----------------------------------------------------------------------------
 # Follow QN (or a buffer, or the lockup latch) to the next SI or scan_out
+# The next chain element after a net, searched through buffers (hold and
+# repair buffers sit on the shift paths after routing). More than one
+# element is a fork and counts as a broken chain.
 proc next_stage {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            return [list port [$bterm getName]]
+    set queue [list $net]
+    set found {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend found [list lockup $inst]
+            } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            }
         }
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-            return [list flop $inst]
-        }
-        if {[string match DLL* $master] && $pin eq "D"} {
-            return [list lockup $inst]
-        }
-        if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
-            return [list buffer $inst]
-        }
+    if {[llength $found] == 1} {
+        return [lindex $found 0]
+    }
+    if {[llength $found] > 1} {
+        return [list fork ""]
     }
     return [list open ""]
 }
@@ -326,7 +345,6 @@ for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
         switch $kind {
             flop    { incr length; set net [[$inst findITerm QN] getNet] }
             lockup  { incr lockups; set net [[$inst findITerm Q] getNet] }
-            buffer  { set net [[$inst findITerm Y] getNet] }
             port    { set end $inst; break }
             default { break }
         }

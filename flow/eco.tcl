@@ -1,0 +1,198 @@
+# ============================================================================
+# eco.tcl : post-route ECO on the routed block
+# ============================================================================
+# Usage: flow/run.sh eco   (openroad, ORFS environment; reads 6_final.odb and
+# 6_final.spef of FLOW_VARIANT base, writes 6_1_fill.odb and .sdc of the
+# variant eco, then the variant's final report and GDS are made as usual)
+#
+# On the extracted parasitics of the routed block:
+#   1. axi_clk's root chain is shortened by the stages that the routed trees
+#      no longer need (flow/clock_balance.tcl sized it on estimates);
+#   2. every scan port that meets a flop directly gets a buffer;
+#   3. slew, setup and hold are repaired;
+# then moved, resized and new cells are legalised and their nets routed again.
+
+set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/base
+set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/eco
+file mkdir $eco_dir
+
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $base_dir/6_final.odb
+read_sdc $::env(UHURU_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $base_dir/6_final.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# Cells before the ECO: master and place, to find what changed
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# 1. axi_clk root chain on extracted parasitics
+# ----------------------------------------------------------------------------
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set value [get_property $pin arrival_max_rise]
+        if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+            set sum [expr {$sum + $value}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+set stages 0
+while {[$block findInst "clock_balance_axi_$stages"] ne "NULL"} {
+    incr stages
+}
+set root_in  [get_property [get_pins "clock_balance_axi_[expr {$stages - 1}]/A"] arrival_max_rise]
+set chain_out [get_property [get_pins clock_balance_axi_0/Y] arrival_max_rise]
+set per_stage [expr {($chain_out - $root_in) / $stages}]
+set offset [expr {[mean_arrival axi_clk] - [mean_arrival core_clk]}]
+set remove [expr {max(0, int(round($offset / $per_stage)))}]
+utl::info FLW 950 [format "axi_clk %+.1f ps from core_clk at SS, %.1f ps a stage: %d of %d stages removed." \
+    $offset $per_stage $remove $stages]
+
+# The chain is dont_touch; it is released while stages are taken out
+for {set i 0} {$i < $stages} {incr i} {
+    [$block findInst "clock_balance_axi_$i"] setDoNotTouch 0
+}
+set touched_nets {}
+for {set i 0} {$i < $remove} {incr i} {
+    set stage [expr {$stages - 1 - $i}]
+    set inst [$block findInst "clock_balance_axi_$stage"]
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    lappend touched_nets $in_net
+}
+for {set i 0} {$i < $stages - $remove} {incr i} {
+    [$block findInst "clock_balance_axi_$i"] setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# 2. Buffers at scan ports that meet a flop directly
+# ----------------------------------------------------------------------------
+proc direct_port {bterm} {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_* $name] || ![direct_port $bterm]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {max([$core xMin] + 2 * $dbu, min($x, [$core xMax] - 2 * $dbu))}]
+    set y [expr {max([$core yMin] + 2 * $dbu, min($y, [$core yMax] - 2 * $dbu))}]
+    set label [string map {[ _ ] ""} $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name "port_buffer_$label" -net_name "port_net_$label"
+    utl::info FLW 951 "Buffer at port $name."
+}
+
+# ----------------------------------------------------------------------------
+# 3. Slew, setup and hold
+# ----------------------------------------------------------------------------
+# New and changed nets are estimated by the resizer; the rest keep the SPEF.
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# ----------------------------------------------------------------------------
+# Legalise, then route again every net of a changed cell
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+
+# A changed cell can take the access points of its neighbours' pins
+# (DRT-1231 on an untouched net), so the nets of every cell within 1 um of a
+# changed one are routed again too. Cells are binned in 5 um squares.
+set bin  [expr {5 * $dbu}]
+set near [expr {1 * $dbu}]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![info exists before($name)] || $before($name) ne $now} {
+        lappend changed $inst
+    }
+}
+set reroute {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $near}]
+    set y0 [expr {[$box yMin] - $near}]
+    set x1 [expr {[$box xMax] + $near}]
+    set y1 [expr {[$box yMax] + $near}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+            if {![dict exists $bins [list $i $j]]} {
+                continue
+            }
+            foreach other [dict get $bins [list $i $j]] {
+                set obox [$other getBBox]
+                if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+                    dict set reroute $other 1
+                }
+            }
+        }
+    }
+}
+foreach inst [dict keys $reroute] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched_nets $net
+        }
+    }
+}
+utl::info FLW 954 "[llength $changed] cells changed, [dict size $reroute] cells within 1 um of them."
+set destroyed 0
+foreach net [lsort -unique $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 952 "$destroyed nets to route again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $eco_dir/6_1_fill.odb
+file copy -force $base_dir/6_1_fill.sdc $eco_dir/6_1_fill.sdc
+utl::info FLW 953 "Wrote $eco_dir/6_1_fill.odb"

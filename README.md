@@ -8,62 +8,72 @@ measurement. It is one flat block in ASAP7 at 1.0 GHz with eight `fakeram_256x64
 
 ![Placed layout](runs/place_layout.png)
 
-The picture is the placed design of `runs/placement.rst`: the eight SRAMs as four facing pairs in the east part, the standard cells elsewhere, the power grid hidden.
+The picture shows the placed block of `runs/placement.rst`. The eight SRAMs form four facing pairs
+in the east part, the standard cells fill the rest, and the M2 to M9 wires are hidden.
 
 ## Status
 
-The design is **not signed off**. RTL, bench, model, constraints and the flow through
-placement exist at full size. Clock tree, routing, GDS and a whole sign-off run are not done.
-Function figures come from `signoff run --only lock,design,bench,coverage,mutants` on the RTL
-of commit `b2c0662`. Layout figures come from the placement of
-`runs/placement.rst`, flow of commit `dd6f48e` on the same RTL. The RTL has not changed since.
+The design is **not signed off**. The last whole sign-off run ends in SIGNOFF FAIL on the first routed pass (`runs/routing.rst`). Its real misses are setup and hold slack by a few ps, slew on 41 to 47 pins and seven unbuffered scan ports, and the `rtl` check (below). The post-route ECO stage (`flow/eco.tcl`) targets the first two and had not finished when these figures were taken.
+
+RTL freeze was declared at commit `b2c0662` (RTL unchanged since). The outline was frozen
+from the placed, scan-inserted netlist: die 274.752 x 172.800 um (47,477.1 um2), core
+270.432 x 168.480 um (`flow/die_area.mk`, `runs/clock_tree.rst`). Layout and sign-off figures
+below come from the flow and sign-off run of commit `02d6903` (`runs/routing.rst`) .
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained period, 512-tone measurement | at most 584 cycles | 569 cycles | signoff bench, `workload` |
-| Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff bench, `workload` |
-| Last tone in to fit record | (plan: fit within 72) | 58 cycles | signoff bench, `workload` |
-| Bench runs | all pass | 10 of 10 | signoff `bench` |
-| Line coverage / branch coverage | 90% / 90% | 99.4% / 98.5% | signoff `coverage` |
+| Sustained period, 512-tone measurement | at most 584 cycles | 569 cycles | signoff `bench`, `workload` |
+| Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff `bench`, `workload` |
+| Bench runs, RTL and both netlists | all pass | pass | signoff `bench`, `gatesim` |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | signoff `coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff `mutants` |
-| Placed cells | about 50,000 | 141,591 (2.8 times) | `runs/placement.rst` |
-| Setup slack at SS, placement, ideal clocks | at least -50 ps at this stage | +14.9 ps | `runs/placement.rst` |
-| Setup slack at SS after a trial clock tree | 0 ps at sign-off | -33.3 ps (46 endpoints) | `runs/cts_trial.rst` |
-| SLVT share | at most 32% | 16.3% | `runs/placement.rst` |
-| Utilisation | 52% | 51.5% | `runs/placement.rst` |
-| Densest 20 um window | at most 60% | 54.2% | `runs/placement.rst` |
-| Static IR drop | within 3% | not run | -- |
-| Hold, DRC, LVS, antennas | clean | not run | -- |
+| Setup slack, SS, 0.63 V, 100 C, OCV 5% | at least 0 | -4.0 ps (2 endpoints) | signoff `slack` |
+| Hold slack, SS / TT / FF | at least 0 | -15.4 / -10.0 / -8.6 ps | signoff `slack` |
+| Static IR drop per rail | at most 3% | 2.04% (14.3 mV) | signoff `ir` |
+| Power, workload, TT | (figure) | 83.1 mW (SRAMs 29.4 mW) | signoff `power` |
+| Placed cells | about 50,000 | 149,237 (about 3 times) | signoff `placement` |
+| Utilisation at freeze / routed | 52% | 51.8% / 53.6% | `runs/clock_tree.rst`, signoff |
+| SLVT share | at most 32% | 15.8% | `scripts/check_floorplan.tcl` |
+| Signals on M1 to M7, every third M7 track free | held | held (0 shapes on reserved tracks) | `scripts/check_m7_tracks.py` |
+| Router violations, DRC | 0 | 0, 0 judged | signoff `routing`, `drc` |
+| Scan: 8 chains balanced within one flop | held | 1,297 to 1,298 flops, flush passes | `scripts/scan_flush.sh` |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table
   (`doc/design_review.rst`), integration notes (`doc/integration.rst`).
-- Bit-exact Python model (`model/uhuru_model.py`) and its tests against an ideal fit
-  (`model/test_model.py`).
+- Bit-exact Python model (`model/`), self-checking bench (`tb/uhuru_sync_tb.sv`, ten runs).
 - RTL of every unit at full size (`rtl/`), with `PHASOR_W` = 12.
-- Self-checking bench (`tb/uhuru_sync_tb.sv`, ten runs) with generated vectors.
-- Constraints for both modes (`flow/uhuru_sync.sdc`) and the flow through placement
-  (`flow/`), with the floorplan, pin order, M7 track reservation, power grid and scan.
+- Constraints for both modes (`flow/uhuru_sync.sdc`), and the flow from synthesis to GDS
+  with the project's hooks: floorplan, SRAM and pin placement, M7 reservation, power grid to
+  M9, scan swap and stitch, clock tree hooks with the `axi_clk` balance, and a post-route ECO
+  stage (`flow/eco.tcl`).
+- The project's own checks, each seen to fail once on a bad input
+  (`runs/check_floorplan_negative.rst`, `runs/gate_checks_negative.rst`,
+  `runs/own_checks_negative.rst`).
 
 Open:
-- Mutant 15 in the fit-record FIFO (`reserved_q[1]` stuck at 0) survives because two
-  reservations can never be outstanding (`doc/specification.rst` section 5.5); no test can
-  reach it.
-- Size: the design is far above the estimate of about 50,000 placed cells (see below).
-- After a trial clock tree, setup misses by 33.3 ps at SS and the flow-mode SDC still times
-  `scan_en` and the scan ports at 1 ns (`runs/cts_trial.rst`).
+- Timing: setup -4.0 ps and hold -15.4 ps on the first routed pass, with slew misses and seven unbuffered scan ports (`signoff/pending`). `flow/eco.tcl` repairs them on the routed database; its result is not yet signed off.
+- `rtl` (RTL against the final netlist): 42 registers are reported as different. Synthesis
+  recoded `u_solve.op_kind` one-hot, and the check pairs the netlist's bits 0 and 1 with the
+  RTL's binary bits by name (`runs/routing.rst`). `equiv` (synthesised against final netlist)
+  and the gate-level bench pass. The next synthesis must keep the encoding of `op_kind`.
+- Lanes 1 to 3 of `angle_lane` and `corr_lane` carry a tag pipeline that only lane 0's output
+  uses. Synthesis keeps 397 such flops, and the floorplan step's dead-logic removal takes
+  them out (814 cells), so the placed netlist holds none of them. The RTL still has them.
 - `m_axis_tready` and `m_fit_tready` reach the output FIFOs' pop logic before a flop, against
-  the plan's rule that every input goes into a flop near its pin (114.7 ps of slack).
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
-- The outline is not frozen. It is recomputed from each synthesis until RTL freeze.
+  the plan's rule that every input goes into a flop near its pin.
+- Mutant 15 in the fit-record FIFO (`reserved_q[1]` stuck at 0) survives because two
+  reservations can never be outstanding (`doc/specification.rst` section 5.5).
+- Size: the design is about three times the estimate of 50,000 placed cells (below).
+- Hand-off views: `make views` writes them, but they were not built in the run above.
 
 ## Size against the estimate
 
 `PHASOR_W` was set to 12, the legal width that comes nearest 50,000 cells. The design is still
 about three times the estimate. The table below gives the synthesised cells of each unit
-(all copies) from the hierarchical synthesis of the trial placement, against the plan.
+(all copies) from the hierarchical synthesis, against the plan.
 
 | Unit | Copies | Synthesised cells | Plan |
 |---|---|---|---|
@@ -80,42 +90,41 @@ about three times the estimate. The table below gives the synthesised cells of e
 
 The exact cross products D (47 bits) and Nc (68 bits) in each accumulator and the wide
 multiply-accumulates behind them, the shared solver's normalisers and multiplier, and fast
-adders in every pipelined stage account for most of the difference. Hierarchical synthesis
-also keeps equal registers of different units apart. Nothing was padded or cut to move the
-count. The planned size is therefore corrected to about 145,000 synthesised cells and 142,000
-placed cells before the clock tree. The sign-off size check allows 150,000 logic cells
-(1.5 times the locked 100,000); the synthesised netlist has about 137,000 without buffers, so
-it passes with little margin.
+adders in every pipelined stage account for most of the difference. Nothing was padded or cut
+to move the count. Sign-off's size check allows 150,000 synthesised cells (1.5 times the
+locked 100,000). The synthesised netlist has 146,828 cells, of which 137,120 are logic cells.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/gen/` generates the sine table |
-| `tb/` | Top-level bench, SRAM and clock-gate models, generated vectors |
+| `tb/` | Top-level bench, gate-level benches, SRAM, clock-gate and flop models, vectors |
 | `model/` | Reference model, vector generator, model tests |
-| `tests/unit/` | Unit benches against the model |
-| `flow/` | ORFS configuration, SDC and hook scripts |
-| `scripts/` | The project's own floorplan and scan check |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `tests/` | Unit benches against the model; hand-written probes in `tests/cases/` |
+| `flow/` | ORFS configuration, SDC, hook scripts and the ECO stage |
+| `scripts/` | The project's own checks and measurements |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface, integration notes, review table |
-| `runs/` | Run table and run records |
+| `runs/` | Run table, run records, reports and `signoff.csv` |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off tool; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, OpenROAD, Verilator and Python 3.
+`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 
 ## Commands
 
-- `.ci/run`: the CI entry point. It runs `make test`. On a clean clone of commit `444e569`,
-  with an empty HOME, it passed in 47 min 30 s and placed the same 141,591 cells.
+- `.ci/run`: the CI entry point. It runs `make test`.
 - `make test`: model tests, vector check, unit benches, `signoff run --only
-  lock,design,bench,coverage,mutants`, synthesis, floorplan and placement through detailed
-  placement, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
+  lock,design,bench,coverage,mutants`, synthesis through detailed placement, `signoff run
+  --early` on the placed database, and `scripts/check_floorplan.tcl`.
 - `make flow`: synthesis through detailed placement with reports.
-- `make signoff`: the whole flow and a whole sign-off run (hours; outside CI). It cannot pass
-  yet, since the flow's routing stages have not been run (see `signoff/pending`).
+- `make route`: clock tree, routing, final report and GDS (12 threads), then the ECO stage.
+- `make measure`: the project's own checks on the routed block, into `build/measure`.
+- `make signoff`: all of the above and a whole sign-off run (hours; outside CI).
+- `make views`: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF and
+  SDC, into `build/views`.
 
 Every result goes under `build/`.
