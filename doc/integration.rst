@@ -25,7 +25,9 @@ block's 3% does not include.
 
 ``core_clk`` and ``axi_clk`` must come from one source with aligned rising edges, since paths
 between them are timed in one ``core_clk`` cycle. The SoC's clock tree must deliver both to
-the block's ports with the same latency. ``rst_n`` is synchronous to ``core_clk`` and must
+the block's ports with the same latency. Inside the block, the mean insertion delay from
+the clock ports to the registers is 341.6 ps at SS, 256.5 ps at TT and 208.3 ps at FF for
+``core_clk`` on the first routed pass (``runs/routing.rst``). ``rst_n`` is synchronous to ``core_clk`` and must
 arrive within the 400 ps budget of ``doc/specification.rst`` section 8. It must be held low for
 at least 4 ``axi_clk`` cycles.
 

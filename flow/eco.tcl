@@ -2,8 +2,8 @@
 # eco.tcl : post-route ECO on the routed block
 # ============================================================================
 # Usage: flow/run.sh eco   (openroad, ORFS environment; reads 6_final.odb and
-# 6_final.spef of FLOW_VARIANT base, writes 6_1_fill.odb and .sdc of the
-# variant eco, then the variant's final report and GDS are made as usual)
+# 6_final.spef of FLOW_VARIANT base, writes 5_eco_grt.odb of the variant eco;
+# flow/eco_route.tcl routes it)
 #
 # On the extracted parasitics of the routed block:
 #   1. axi_clk's root chain is shortened by the stages that the routed trees
@@ -128,6 +128,19 @@ repair_timing -hold -hold_margin 10 -verbose
 # ----------------------------------------------------------------------------
 # Legalise, then route again every net of a changed cell
 # ----------------------------------------------------------------------------
+# New and resized cells keep one site from their neighbours. Abutted to an
+# old cell they can leave its pins without an access point (DRT-1231).
+set padded {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        lappend padded $inst
+    }
+}
+foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+}
+utl::info FLW 955 "[llength $padded] new or resized cells padded by one site."
 detailed_placement
 check_placement -verbose
 
@@ -187,12 +200,7 @@ foreach net [lsort -unique $touched_nets] {
 utl::info FLW 952 "$destroyed nets to route again."
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $eco_dir/6_1_fill.odb
-file copy -force $base_dir/6_1_fill.sdc $eco_dir/6_1_fill.sdc
-utl::info FLW 953 "Wrote $eco_dir/6_1_fill.odb"
+# Detailed routing runs in a session of its own (flow/eco_route.tcl)
+write_db $eco_dir/5_eco_grt.odb
+utl::info FLW 953 "Wrote $eco_dir/5_eco_grt.odb"

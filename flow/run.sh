@@ -81,6 +81,7 @@ case $stage in
     eco)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$flow_dir/eco.tcl" 6_uhuru_eco "$@"
+        run_tcl "$flow_dir/eco_route.tcl" 6_uhuru_eco_route "$@"
         FLOW_VARIANT=eco orfs do-6_report FLOW_VARIANT=eco "$@"
         FLOW_VARIANT=eco orfs do-gds FLOW_VARIANT=eco "$@"
         ;;

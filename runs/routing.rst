@@ -77,6 +77,10 @@ The main figures were placed cells 149,237, utilisation 53.6%, clock skew 55.0 p
 latency 397.6 ps, clock slew 27.7 ps, port skew 12.8 ps, ``power_mw`` 83.1 (SRAMs 29.4,
 clock 11.7) and ``ir_drop_pct`` 2.04 (14.3 mV). ``runs/signoff.csv`` was written by this run.
 
+The layout picture ``runs/route_layout.png`` is of this database, with M3, M4 and M5 drawn
+(``flow/layout_picture.tcl`` at 0.4 um a pixel). The worst setup and hold path of each mode and
+corner is in ``runs/routing/worst_paths.txt`` (``scripts/worst_paths.py``).
+
 4. Own measurements
 -------------------
 
@@ -97,7 +101,7 @@ clock 11.7) and ``ir_drop_pct`` 2.04 (14.3 mV). ``runs/signoff.csv`` was written
 5. What followed
 ----------------
 
-The scripted ECO stage ``flow/eco.tcl`` works on this database. It takes two stages off the
+The scripted ECO stage of ``runs/eco.rst`` (``flow/eco.tcl``) works on this database. It takes two stages off the
 ``axi_clk`` root chain, buffers the seven scan ports, and repairs slew, setup and hold on the
 extracted parasitics. The ``[[allow]]`` entries were added to ``signoff/uhuru_sync.toml``.
 The ``rtl`` miss needs a new synthesis that keeps ``op_kind``'s encoding, so it stays open.

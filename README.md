@@ -6,19 +6,29 @@ fits one weighted least-squares phase line across tones and chains, removes the 
 chain's line from all four chains, and emits the corrected CSI and a 64-bit fit record per
 measurement. It is one flat block in ASAP7 at 1.0 GHz with eight `fakeram_256x64` SRAMs.
 
-![Placed layout](runs/place_layout.png)
+![Routed layout](runs/route_layout.png)
 
-The picture shows the placed block of `runs/placement.rst`. The eight SRAMs form four facing pairs
-in the east part, the standard cells fill the rest, and the M2 to M9 wires are hidden.
+The picture shows the routed block of `runs/routing.rst` with M3, M4 and M5 drawn. The eight
+SRAMs form four facing pairs in the east part, and the standard cells fill the rest.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run ends in SIGNOFF FAIL on the first routed pass (`runs/routing.rst`). Its real misses are setup and hold slack by a few ps, slew on 41 to 47 pins and seven unbuffered scan ports, and the `rtl` check (below). The post-route ECO stage (`flow/eco.tcl`) targets the first two and had not finished when these figures were taken.
+The design is **not signed off**. The last whole sign-off run, on the first routed pass,
+ended in SIGNOFF FAIL (`runs/routing.rst`). Its real misses are:
 
-RTL freeze was declared at commit `b2c0662` (RTL unchanged since). The outline was frozen
-from the placed, scan-inserted netlist: die 274.752 x 172.800 um (47,477.1 um2), core
-270.432 x 168.480 um (`flow/die_area.mk`, `runs/clock_tree.rst`). Layout and sign-off figures
-below come from the flow and sign-off run of commit `02d6903` (`runs/routing.rst`) .
+- setup slack -4.0 ps and hold slack -15.4 ps;
+- slew on 41 to 47 pins, and seven scan ports without a buffer;
+- the `rtl` check (see the open items).
+
+Every other check passed. The post-route ECO stage (`flow/eco.tcl`, `runs/eco.rst`) targets
+the first two misses. Its routing had not finished at this commit, and no sign-off run has
+read its result.
+
+RTL freeze is declared at commit `b2c0662`, and the RTL is unchanged since. The outline was
+frozen from the placed, scan-inserted netlist: die 274.752 x 172.800 um (`die_area_um2`
+47,477.1) and core 270.432 x 168.480 um (`flow/die_area.mk`, `runs/clock_tree.rst`). The
+layout and sign-off figures below come from the flow and sign-off run of commit `02d6903`
+(`runs/routing.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
