@@ -22,7 +22,7 @@ frozen placement      dc8eccb    placement   +7.9          0          --        
 clock tree            dc8eccb    cts         +0.15 (flow)  0          met       --     --          ``clock_tree.rst``
 global route          dc8eccb    grt         +0.02 (flow)  0          met       0      --          ``clock_tree.rst``
 routed, sign-off      02d6903    route       -4.0          -6.9       -15.4 SS  0      18,641      ``routing.rst``
-post-route ECO        cc231ff    eco route   not finished  --         --        --     --          ``eco.rst``
+post-route ECO        c694579    eco route   not finished  --         --        --     --          ``eco.rst``
 ====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC
