@@ -6,13 +6,19 @@
 # axi_clk has about 100 sinks and core_clk over 10,000, so the built trees
 # differ by a few hundred ps. The two clocks are timed together with aligned
 # edges, so a chain of buffers is put between the axi_clk port and its tree
-# until its mean sink arrival is within half a stage of core_clk's.
+# until its mean sink arrival is within half a stage of core_clk's, less the
+# offset that routing adds.
 
 namespace eval clock_balance {
     variable buffer_master BUFx4_ASAP7_75t_L
     variable max_stages    40
     variable chain_x       0
     variable chain_y       0
+    # After detailed routing, axi_clk arrived 56.3 ps after core_clk at SS
+    # with a chain balanced here on estimates (runs/eco.rst): core_clk's
+    # long M5 wires are slower on the estimate than routed, the chain's
+    # buffers are not. The chain is cut short by that much.
+    variable routed_offset 56.3
 }
 
 proc clock_balance::mean_arrival {clock} {
@@ -42,9 +48,11 @@ set location [$bterm getFirstPinLocation]
 set chain_x [lindex $location 1]
 set chain_y [expr {[$core yMax] - 4 * $dbu}]
 
-set target [clock_balance::mean_arrival core_clk]
+set core_mean [clock_balance::mean_arrival core_clk]
+set target [expr {$core_mean - $clock_balance::routed_offset}]
 set axi    [clock_balance::mean_arrival axi_clk]
-utl::info FLW 931 [format "core_clk mean insertion %.1f ps, axi_clk %.1f ps before balancing." $target $axi]
+utl::info FLW 931 [format "core_clk mean insertion %.1f ps, axi_clk %.1f ps before balancing, target %.1f ps." \
+    $core_mean $axi $target]
 
 # One stage is put at the root, moving the current root's loads behind it
 proc clock_balance::add_stage {stage} {
@@ -98,5 +106,5 @@ global_connect
 for {set i 0} {$i < $stage} {incr i} {
     set_dont_touch [get_cells "clock_balance_axi_$i"]
 }
-utl::info FLW 932 [format "axi_clk: %d buffers at the root, mean insertion %.1f ps against core_clk %.1f ps." \
-    $stage $axi $target]
+utl::info FLW 932 [format "axi_clk: %d buffers at the root, mean insertion %.1f ps against core_clk %.1f ps (target %.1f ps)." \
+    $stage $axi $core_mean $target]

@@ -95,7 +95,13 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export UHURU_SDC              = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
+# Margins over the flow's own parasitics. On the first routed pass sign-off
+# read setup 4.0 ps and hold 4 ps worse than the flow at 0 and 10 ps
+# (runs/routing.rst), and slew up to 20% over the flow's estimate on the
+# seed-table nets of u_solve/u_recip.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+export SLEW_MARGIN            = 20
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 # The tree is routed on M5 to M7, as cts_pre.tcl estimates it

@@ -235,5 +235,50 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# The flow buffers ports before this hook, when scan_in is unread and
+# scan_out tied, so each scan port gets its own BUFx2 at its pin here.
+# scan_out's buffer drives only the port, so the last flop's functional
+# loads see no extra delay. The buffers are dont_touch, so that later
+# repair cannot take them out.
+set core [$block getCoreArea]
+set port_master [$db findMaster BUFx2_ASAP7_75t_L]
+set port_buffers {}
+for {set k 0} {$k < $chains} {incr k} {
+    foreach direction {in out} {
+        set bterm [$block findBTerm "scan_${direction}\[$k\]"]
+        set net   [$bterm getNet]
+        lassign [$bterm getFirstPinLocation] found x y
+        set x [expr {max([$core xMin] + 2 * $dbu, min($x, [$core xMax] - 2 * $dbu))}]
+        set y [expr {max([$core yMin] + 2 * $dbu, min($y, [$core yMax] - 2 * $dbu))}]
+        set name   "port_buffer_scan_${direction}_$k"
+        set buffer [odb::dbInst_create $block $port_master $name]
+        set port_net [odb::dbNet_create $block "port_net_scan_${direction}_$k"]
+        if {$direction eq "in"} {
+            # Loads move behind the buffer; the port drives only its input
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        } else {
+            $bterm disconnect
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend port_buffers $name
+    }
+}
+
 global_connect
+foreach name $port_buffers {
+    set_dont_touch [get_cells $name]
+}
+utl::info FLW 908 "[llength $port_buffers] scan port buffers."
 utl::info FLW 907 "Stitched $total scan flops into $chains chains; axi_clk segment on chain $axi_chain."

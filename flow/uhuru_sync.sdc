@@ -116,4 +116,9 @@ if {$mode eq "flow"} {
     # flow still repairs the shift paths' hold.
     set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
     set_false_path -setup -to [get_ports {scan_out[*]}]
+
+    # Flow mode only. The seed-table address nets of u_solve/u_recip drove
+    # about 84 pins each and broke the slew limit on sign-off's extraction
+    # though not on the flow's; a fanout limit makes repair split them.
+    set_max_fanout 40 [current_design]
 }

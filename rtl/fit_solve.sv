@@ -435,6 +435,9 @@ module fit_solve (
   // ==========================================================================
   logic signed [31:0] op_a;
   logic        [23:0] op_b;
+  // Binary encoding kept: synthesis recoded this register one-hot, and the
+  // final netlist's registers then no longer pair with the RTL's by name.
+  (* fsm_encoding = "none" *)
   mul_kind_e          op_kind;
   logic        [11:0] op_seed;
   logic signed [31:0] issue_a;
