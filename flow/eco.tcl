@@ -9,8 +9,12 @@
 #   1. axi_clk's root chain is shortened by the stages that the routed trees
 #      no longer need (flow/clock_balance.tcl sized it on estimates);
 #   2. every scan port that meets a flop directly gets a buffer;
-#   3. slew, setup and hold are repaired;
-# then moved, resized and new cells are legalised and their nets routed again.
+#   3. every net with a slew miss on the SPEF has its loads split, by
+#      location, behind new buffers;
+#   4. slew, setup and hold are repaired;
+# then new and resized cells are legalised with the others locked, and nets
+# are routed again: by default every signal net (UHURU_ECO_REROUTE=all), or
+# only the nets of changed cells and of cells within 1 um (=near).
 
 set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/base
 set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/eco
@@ -118,7 +122,82 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
-# 3. Slew, setup and hold
+# 3. Nets with a slew miss on the SPEF
+# ----------------------------------------------------------------------------
+# repair_design estimates the wires of the nets that it works on, and so
+# missed the long seed-table nets of u_solve/u_recip that the routed SPEF
+# shows. Their loads are cut into groups of at most 16 along x, each behind
+# a BUFx4 at its centroid.
+set slew_report $::env(REPORTS_DIR)/eco_slew.rpt
+report_check_types -max_slew -violators -digits 4 > $slew_report
+set slew_nets {}
+set handle [open $slew_report]
+foreach line [split [read $handle] "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+        continue
+    }
+    set fields [regexp -inline -all {\S+} $line]
+    if {[llength $fields] != 5} {
+        utl::error FLW 957 "Unparsed slew report line: $line"
+    }
+    set pin [get_pins -quiet [lindex $fields 0]]
+    if {$pin eq ""} {
+        utl::error FLW 958 "Slew report names no pin: $line"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        dict set slew_nets [get_full_name $net] 1
+    }
+}
+close $handle
+
+set split 0
+foreach net_name [dict keys $slew_nets] {
+    set db_net [$block findNet $net_name]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $loads] < 4} {
+        continue
+    }
+    set loads  [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 15) / 16}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach load $group {
+            lassign $load x y inst mterm
+            set pin [get_pins -quiet "$inst/$mterm"]
+            if {$pin eq ""} {
+                utl::error FLW 962 "No pin $inst/$mterm."
+            }
+            lappend pins $pin
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {double($sx) / [llength $group] / $dbu}]
+        set cy [expr {double($sy) / [llength $group] / $dbu}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+            -location [list $cx $cy] -buffer_name "eco_slew_$split" -net_name "eco_slew_net_$split"
+        incr split
+    }
+}
+utl::info FLW 959 "[dict size $slew_nets] nets with a slew miss, $split buffers inserted."
+
+# ----------------------------------------------------------------------------
+# 4. Slew, setup and hold
 # ----------------------------------------------------------------------------
 # New and changed nets are estimated by the resizer; the rest keep the SPEF.
 repair_design -slew_margin 10 -verbose
@@ -141,7 +220,21 @@ foreach inst $padded {
     dpl::set_padding_inst $inst 1 1
 }
 utl::info FLW 955 "[llength $padded] new or resized cells padded by one site."
+
+# Unchanged cells are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # A changed cell can take the access points of its neighbours' pins
@@ -189,6 +282,24 @@ foreach inst [dict keys $reroute] {
     }
 }
 utl::info FLW 954 "[llength $changed] cells changed, [dict size $reroute] cells within 1 um of them."
+
+# Routed again only near the changes, the router stopped three times with
+# DRT-1231 on an untouched pin (runs/eco.rst); by default every signal
+# net's wire is destroyed and the router starts from the guides.
+set mode all
+if {[info exists ::env(UHURU_ECO_REROUTE)]} {
+    set mode $::env(UHURU_ECO_REROUTE)
+}
+if {$mode eq "all"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            lappend touched_nets $net
+        }
+    }
+} elseif {$mode ne "near"} {
+    utl::error FLW 960 "UHURU_ECO_REROUTE is all or near, not $mode."
+}
+utl::info FLW 961 "Routing again: $mode."
 set destroyed 0
 foreach net [lsort -unique $touched_nets] {
     set wire [$net getWire]

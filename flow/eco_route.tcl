@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl : detailed routing and fill after the post-route ECO
+# eco_route.tcl : detailed routing, antenna repair and fill after the ECO
 # ============================================================================
 # Usage: flow/run.sh eco   (second step; reads 5_eco_grt.odb of the variant
 # eco, writes its 6_1_fill.odb and .sdc for the final report and GDS)
@@ -8,7 +8,22 @@ set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/base
 set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/eco
 
 read_db $eco_dir/5_eco_grt.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+
+# The same layers and end iteration as the flow's own detailed route
+set route_args [list \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+utl::info FLW 963 "$antennas nets break the antenna rule after the ECO route."
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -241,8 +241,10 @@ close $report
 # The flow buffers ports before this hook, when scan_in is unread and
 # scan_out tied, so each scan port gets its own BUFx2 at its pin here.
 # scan_out's buffer drives only the port, so the last flop's functional
-# loads see no extra delay. The buffers are dont_touch, so that later
-# repair cannot take them out.
+# loads see no extra delay. The nets between port and buffer are
+# dont_touch, so that later repair cannot take the buffer out; the buffer
+# itself stays free, since repair_design must be able to split the nets
+# that it loads.
 set core [$block getCoreArea]
 set port_master [$db findMaster BUFx2_ASAP7_75t_L]
 set port_buffers {}
@@ -277,8 +279,9 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 
 global_connect
-foreach name $port_buffers {
-    set_dont_touch [get_cells $name]
+for {set k 0} {$k < $chains} {incr k} {
+    set_dont_touch [get_nets -of_objects [get_ports "scan_in\[$k\]"]]
+    set_dont_touch [get_nets -of_objects [get_ports "scan_out\[$k\]"]]
 }
 utl::info FLW 908 "[llength $port_buffers] scan port buffers."
 utl::info FLW 907 "Stitched $total scan flops into $chains chains; axi_clk segment on chain $axi_chain."

@@ -51,18 +51,38 @@ tree buffer ``scan_enable_0``. In the third attempt every new or resized cell wa
 one site before legalisation, so that no new cell abuts an old one, and the routing went on
 in a session of its own.
 
-4. State at this commit
------------------------
+4. Result
+---------
 
-The third attempt was still in the router's first iteration when this record was written
-(5,050 violations at 30% of the first iteration, 38.6 GB). The ECO database has therefore
-not been routed to the end, and no sign-off run has read it. Every figure in the README still
-comes from the first routed pass of ``runs/routing.rst``.
+The third attempt stopped in the same way, 17 min 37 s into the first iteration, at 50% of it
+(5,050 violations, 39.6 GB; ``logs/.../base/6_uhuru_eco_route.log`` of that run):
 
-5. Not checked
---------------
+::
 
-* Whether the third attempt routes clean, and the sign-off figures after the ECO.
-* The slew misses in ``u_solve/u_recip``. ``repair_design`` does not see them on the flow's
-  parasitics, so the next round must split those nets by their pins, or repair with a larger
-  slew margin.
+    [ERROR DRT-1231] Pin u_track\[1\]/phase_seed_q\[10\]$_DFF_P_/SE does not have access point
+
+The pin's cell, its neighbours within 3 um and its ``SE`` net are the same in the routed
+database and in ``eco/5_eco_grt.odb``, and the net kept its wire (read from both databases
+with a short ``openroad`` script). The router stopped on a net that it had ripped up itself, not
+on one that the ECO changed. The ECO database was never routed, and no sign-off run read it.
+
+5. Changes for the next round
+-----------------------------
+
+``flow/eco.tcl`` now:
+
+* destroys every signal net's wire by default (``UHURU_ECO_REROUTE=all``), so the router
+  starts from the guides; ``near`` keeps the behaviour above;
+* locks every unchanged cell during legalisation, so that only new and resized cells move;
+* splits every net with a slew miss on the routed SPEF behind ``BUFx4`` buffers of at most
+  16 loads, grouped along x. Read in ``openroad`` with the FF Liberty views, the flow's own
+  ``6_final.spef`` of this pass shows the same 47 slew misses as sign-off at FF (``u_solve/u_recip/place10032``, a ``BUFx10`` with 84 loads:
+  16.7 ps at the driver, 383.9 ps at the farthest load); ``repair_design`` does not repair
+  them, since it estimates the wires of the nets that it works on.
+
+``flow/eco_route.tcl`` routes on the flow's layers (M2 to M7) and repairs antennas up to three
+times.
+
+The second pass (``runs/routing.rst``) also takes the first round's findings into the flow
+itself: buffers at the scan ports at stitching, the ``axi_clk`` chain cut by the 56.3 ps that
+routing added, larger setup, hold and slew margins, and a fanout limit of 40 in the flow mode.
