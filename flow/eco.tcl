@@ -16,8 +16,17 @@
 # are routed again: by default every signal net (UHURU_ECO_REROUTE=all), or
 # only the nets of changed cells and of cells within 1 um (=near).
 
-set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/base
-set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/eco
+# UHURU_ECO_BASE and UHURU_ECO_VARIANT name other variants, for trials
+set base_variant base
+set eco_variant  eco
+if {[info exists ::env(UHURU_ECO_BASE)]} {
+    set base_variant $::env(UHURU_ECO_BASE)
+}
+if {[info exists ::env(UHURU_ECO_VARIANT)]} {
+    set eco_variant $::env(UHURU_ECO_VARIANT)
+}
+set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/$base_variant
+set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/$eco_variant
 file mkdir $eco_dir
 
 set ::clock_tree_built 1

@@ -4,8 +4,17 @@
 # Usage: flow/run.sh eco   (second step; reads 5_eco_grt.odb of the variant
 # eco, writes its 6_1_fill.odb and .sdc for the final report and GDS)
 
-set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/base
-set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/eco
+# UHURU_ECO_BASE and UHURU_ECO_VARIANT name other variants, for trials
+set base_variant base
+set eco_variant  eco
+if {[info exists ::env(UHURU_ECO_BASE)]} {
+    set base_variant $::env(UHURU_ECO_BASE)
+}
+if {[info exists ::env(UHURU_ECO_VARIANT)]} {
+    set eco_variant $::env(UHURU_ECO_VARIANT)
+}
+set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/$base_variant
+set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/$eco_variant
 
 read_db $eco_dir/5_eco_grt.odb
 

@@ -280,8 +280,9 @@ for {set k 0} {$k < $chains} {incr k} {
 
 global_connect
 for {set k 0} {$k < $chains} {incr k} {
-    set_dont_touch [get_nets -of_objects [get_ports "scan_in\[$k\]"]]
-    set_dont_touch [get_nets -of_objects [get_ports "scan_out\[$k\]"]]
+    foreach direction {in out} {
+        [[$block findBTerm "scan_${direction}\[$k\]"] getNet] setDoNotTouch 1
+    }
 }
 utl::info FLW 908 "[llength $port_buffers] scan port buffers."
 utl::info FLW 907 "Stitched $total scan flops into $chains chains; axi_clk segment on chain $axi_chain."
