@@ -9,11 +9,13 @@ SHELL   := /bin/bash
 CONFIG  := signoff/uhuru_sync.toml
 FLOW    := flow/run.sh
 RESULTS := build/flow/results/asap7/uhuru_sync/base
-FINAL   := build/flow/results/asap7/uhuru_sync/eco
+# The variant that is measured and signed off: base, or eco after 'make eco'
+VARIANT ?= base
+FINAL   := build/flow/results/asap7/uhuru_sync/$(VARIANT)
 THREADS ?= 8
 
 .PHONY: test model-test vectors-check unit bench-signoff ci-flow early check \
-        flow route measure signoff views clean
+        flow route eco measure signoff views clean
 
 # ----------------------------------------------------------------------------
 # CI: model, bench, synthesis through detailed placement, early constraints
@@ -48,14 +50,17 @@ check:
 # ----------------------------------------------------------------------------
 # Full flow and sign-off (hours; outside CI)
 # ----------------------------------------------------------------------------
-# Synthesis through placement at 8 threads, the tree through GDS at 12, and
-# the post-route ECO stage (variant eco) at 8.
+# Synthesis through placement at 8 threads, the tree through GDS at 12. The
+# post-route ECO stage (variant eco) runs only on demand: make eco, then
+# make measure signoff VARIANT=eco.
 flow:
 	$(FLOW) all
 
 route: flow
 	NUM_CORES=12 $(FLOW) finish
-	NUM_CORES=8 $(FLOW) eco
+
+eco: route
+	NUM_CORES=12 $(FLOW) eco
 
 # The project's own measurements on the routed block, into build/measure
 measure: route
@@ -74,13 +79,13 @@ measure: route
 	bash scripts/reset_x.sh $(FINAL)/6_final.v | tee build/measure/reset_x_final.log
 
 signoff: route measure
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS)
 
 # Hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each),
 # final netlist, SPEF and the SDC, into build/views
 views: route
-	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=eco CORNERS=slow
-	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=eco CORNERS=fast
+	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=$(VARIANT) CORNERS=slow
+	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=$(VARIANT) CORNERS=fast
 	cp $(FINAL)/6_final.gds build/views/uhuru_sync.gds
 	cp $(FINAL)/6_final.v build/views/uhuru_sync.v
 	cp $(FINAL)/6_final.spef build/views/uhuru_sync.spef
