@@ -50,13 +50,16 @@ check:
 # ----------------------------------------------------------------------------
 # Full flow and sign-off (hours; outside CI)
 # ----------------------------------------------------------------------------
-# Synthesis through placement at 8 threads, the tree through GDS at 12. The
+# Synthesis through placement at 8 threads, the tree through GDS at 12, with
+# useful skew on the registers that miss setup after global route. The
 # post-route ECO stage (variant eco) runs only on demand: make eco, then
 # make measure signoff VARIANT=eco.
 flow:
 	$(FLOW) all
 
 route: flow
+	NUM_CORES=12 $(FLOW) grt
+	NUM_CORES=12 $(FLOW) skew
 	NUM_CORES=12 $(FLOW) finish
 
 eco: route

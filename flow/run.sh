@@ -3,7 +3,8 @@
 # run.sh : drive ORFS for uhuru_sync into the build folder
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
-#   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, views, eco,
+#   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
+#          views, eco,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -77,6 +78,10 @@ case $stage in
         # UHURU_ODB and UHURU_OUT name the database and the report; CORNERS=slow or fast
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$project_dir/scripts/clock_report.tcl" uhuru_clocks "$@"
+        ;;
+    skew)
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        run_tcl "$flow_dir/useful_skew.tcl" 5_uhuru_useful_skew "$@"
         ;;
     eco)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
