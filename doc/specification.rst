@@ -303,9 +303,11 @@ Both come from one source with aligned rising edges and are timed together, so t
 settings, the counters and the session read-back cross between them as ordinary paths within
 one 1 ns cycle. The ``axi_clk`` tree is balanced to ``core_clk``'s insertion delay: after the tree is built, a
 chain of ``BUFx4_ASAP7_75t_L`` is put at the ``axi_clk`` root until its mean insertion is
-within half a stage of ``core_clk``'s at SS (``flow/clock_balance.tcl``). The routed trees
-come out faster than the placement estimate, so the post-route ECO stage takes stages off the
-chain again, judged on the extracted parasitics (``flow/eco.tcl``). The two mean insertions
+within half a stage of a target at SS (``flow/clock_balance.tcl``). The routed ``core_clk``
+tree comes out faster than the placement estimate, and the chain's buffers do not, so the
+target is ``core_clk``'s estimated mean less the 56.3 ps that the first routed pass showed
+(``runs/eco.rst``). The post-route ECO stage can take stages off the chain again, judged on
+the extracted parasitics (``flow/eco.tcl``). The two mean insertions
 must then lie within 25 ps of each other at SS and at FF (``scripts/clock_report.tcl``). The reset
 ``rst_n`` is synchronous, registered once in each domain, and clears control state only.
 
@@ -320,6 +322,11 @@ The tree uses ``BUFx12``, ``BUFx8`` and ``BUFx4`` (LVT) and is routed on M5 to M
 gate drives a branch of its own. The SRAMs are clocked through the buffer sets' gates, so they
 sit on gated branches and are not moved to the register tree. Their arrival is checked against
 the register mean after the tree instead (``scripts/clock_report.tcl``).
+
+After global route and the flow's repair, a register whose D pin still has less than 5 ps of
+setup slack at SS gets up to three ``BUFx2_ASAP7_75t_L`` stages of its own in front of its
+clock pin, if every path that it launches keeps 10 ps more slack than the delay added (useful
+skew, ``flow/useful_skew.tcl``). Hold into those registers is repaired after.
 
 8. Interface assumptions for timing
 ===================================

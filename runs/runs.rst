@@ -23,6 +23,10 @@ clock tree            dc8eccb    cts         +0.15 (flow)  0          met       
 global route          dc8eccb    grt         +0.02 (flow)  0          met       0      --          ``clock_tree.rst``
 routed, sign-off      02d6903    route       -4.0          -6.9       -15.4 SS  0      18,641      ``routing.rst``
 post-route ECO        c694579    eco route   not finished  --         --        --     --          ``eco.rst``
+second placement      bb083df    placement   -43.0         --         --        --     17,935      ``second_pass.rst``
+second clock tree     bb083df    cts         +7.8 (flow)   --         +15 flow  --     --          ``second_pass.rst``
+second global route   bb083df    grt         -25.4 (flow)  -71.7      +15 flow  0      --          ``second_pass.rst``
+useful skew           f1dcda3    grt         +6.2 (flow)   0          +15 flow  0      --          ``second_pass.rst``
 ====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC

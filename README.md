@@ -8,45 +8,47 @@ measurement. It is one flat block in ASAP7 at 1.0 GHz with eight `fakeram_256x64
 
 ![Routed layout](runs/route_layout.png)
 
-The picture shows the routed block of `runs/routing.rst` with M3, M4 and M5 drawn. The eight
-SRAMs form four facing pairs in the east part, and the standard cells fill the rest.
+The picture shows the routed block of the second pass (`runs/second_pass.rst`) with M3, M4 and
+M5 drawn. The eight SRAMs form four facing pairs in the east part, and the standard cells fill
+the rest.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run, on the first routed pass,
-ended in SIGNOFF FAIL (`runs/routing.rst`). Its real misses are:
+The design is **not signed off**. The last whole sign-off run, on the second routed pass
+(`runs/second_pass.rst`, flow of commit `f1dcda3`), ended in @VERDICT@. Its one real miss is
+hold on a single endpoint, `scan_in[4]` through its port buffer to the SI pin of
+`u_counters/degenerate_count[9]`: -10.5 ps at SS, -6.6 ps at TT, -7.6 ps at FF, in both
+modes. Setup passes at every corner. The other failing items of that run were stale rows of
+`signoff/pending` (`electrical`, `rtl`), which now pass: `rtl` passed in a run of its own
+after the `[[retimed]]` entry (`runs/second_pass.rst`). The post-route ECO stage
+(`flow/eco.tcl`) would add the hold buffer; it was not run on this pass.
 
-- setup slack -4.0 ps and hold slack -15.4 ps;
-- slew on 41 to 47 pins, and seven scan ports without a buffer;
-- the `rtl` check (see the open items).
-
-Every other check passed. The post-route ECO stage (`flow/eco.tcl`, `runs/eco.rst`) targets
-the first two misses. Its routing had not finished at this commit, and no sign-off run has
-read its result.
-
-RTL freeze is declared at commit `b2c0662`, and the RTL is unchanged since. The outline was
+RTL freeze is declared at commit `b2c0662`. One RTL change followed it, asked for by sign-off's
+`rtl` check on the first routed pass (`runs/routing.rst`): `rtl/fit_solve.sv` keeps the binary
+encoding of `op_kind` (`(* fsm_encoding = "none" *)`), with no change of logic. The outline was
 frozen from the placed, scan-inserted netlist: die 274.752 x 172.800 um (`die_area_um2`
 47,477.1) and core 270.432 x 168.480 um (`flow/die_area.mk`, `runs/clock_tree.rst`). The
-layout and sign-off figures below come from the flow and sign-off run of commit `02d6903`
-(`runs/routing.rst`).
+layout and sign-off figures below come from the second pass and sign-off run
+`build/signoff/full2` (`runs/second_pass.rst`, `runs/signoff.csv`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained period, 512-tone measurement | at most 584 cycles | 569 cycles | signoff `bench`, `workload` |
-| Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff `bench`, `workload` |
+| Sustained period, 512-tone measurement | at most 584 cycles | @MEAS@ cycles | signoff `bench`, `workload` |
+| Last tone in to first tone out | at most 72 cycles | @LAT@ cycles | signoff `bench`, `workload` |
 | Bench runs, RTL and both netlists | all pass | pass | signoff `bench`, `gatesim` |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | signoff `coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff `mutants` |
-| Setup slack, SS, 0.63 V, 100 C, OCV 5% | at least 0 | -4.0 ps (2 endpoints) | signoff `slack` |
-| Hold slack, SS / TT / FF | at least 0 | -15.4 / -10.0 / -8.6 ps | signoff `slack` |
-| Static IR drop per rail | at most 3% | 2.04% (14.3 mV) | signoff `ir` |
-| Power, workload, TT | (figure) | 83.1 mW (SRAMs 29.4 mW) | signoff `power` |
-| Placed cells | about 50,000 | 149,237 (about 3 times) | signoff `placement` |
-| Utilisation at freeze / routed | 52% | 51.8% / 53.6% | `runs/clock_tree.rst`, signoff |
-| SLVT share | at most 32% | 15.8% | `scripts/check_floorplan.tcl` |
+| Line / branch coverage | 90% / 90% | @COV@ | signoff `coverage` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | @MUT@ | signoff `mutants` |
+| Setup slack, SS, 0.63 V, 100 C, OCV 5% | at least 0 | @SETUP@ | signoff `slack` |
+| Hold slack, SS / TT / FF | at least 0 | -10.5 / -6.6 / -7.6 ps (1 endpoint) | signoff `slack` |
+| Static IR drop per rail | at most 3% | @IR@ | signoff `ir` |
+| Power, workload, TT | (figure) | @PWR@ | signoff `power` |
+| Placed cells | about 50,000 | @CELLS@ (about 3 times) | signoff `placement` |
+| Utilisation at freeze / routed | 52% | 51.8% / @UTIL@ | `runs/clock_tree.rst`, signoff |
+| SLVT share | at most 32% | 15.5% | `scripts/check_floorplan.tcl` |
 | Signals on M1 to M7, every third M7 track free | held | held (0 shapes on reserved tracks) | `scripts/check_m7_tracks.py` |
-| Router violations, DRC | 0 | 0, 0 judged | signoff `routing`, `drc` |
+| Router violations, DRC | 0 | 0, @DRC@ | signoff `routing`, `drc` |
 | Scan: 8 chains balanced within one flop | held | 1,297 to 1,298 flops, flush passes | `scripts/scan_flush.sh` |
+| `axi_clk` mean insertion against `core_clk` | within 25 ps | -17.7 ps SS, -17.8 ps FF | `scripts/clock_report.tcl` |
 
 ## What is closed and what is open
 
@@ -57,18 +59,23 @@ Closed:
 - RTL of every unit at full size (`rtl/`), with `PHASOR_W` = 12.
 - Constraints for both modes (`flow/uhuru_sync.sdc`), and the flow from synthesis to GDS
   with the project's hooks: floorplan, SRAM and pin placement, M7 reservation, power grid to
-  M9, scan swap and stitch, clock tree hooks with the `axi_clk` balance, and a post-route ECO
-  stage (`flow/eco.tcl`).
+  M9, scan swap and stitch with port buffers, clock tree hooks with the `axi_clk` balance,
+  useful skew after global route (`flow/useful_skew.tcl`), and a post-route ECO stage
+  (`flow/eco.tcl`).
 - The project's own checks, each seen to fail once on a bad input
   (`runs/check_floorplan_negative.rst`, `runs/gate_checks_negative.rst`,
   `runs/own_checks_negative.rst`).
 
 Open:
-- Timing: setup -4.0 ps and hold -15.4 ps on the first routed pass, with slew misses and seven unbuffered scan ports (`signoff/pending`). `flow/eco.tcl` repairs them on the routed database; its result is not yet signed off.
-- `rtl` (RTL against the final netlist): 42 registers are reported as different. Synthesis
-  recoded `u_solve.op_kind` one-hot, and the check pairs the netlist's bits 0 and 1 with the
-  RTL's binary bits by name (`runs/routing.rst`). `equiv` (synthesised against final netlist)
-  and the gate-level bench pass. The next synthesis must keep the encoding of `op_kind`.
+- Hold: one endpoint, `scan_in[4]` to the SI pin of `u_counters/degenerate_count[9]`, misses
+  by 10.5 ps at SS (`signoff/pending`). The flow's hold view, on estimated parasitics, had
+  15 ps there. The post-route ECO stage (`flow/eco.tcl`, `make eco`) repairs hold on the
+  extracted parasitics; by default it routes every signal net again from the guides (about
+  1.5 h at twelve threads), and it was not run on this pass. Its earlier rounds on the first
+  pass stopped with DRT-1231 when only the changed nets were routed again (`runs/eco.rst`).
+- `rtl` rests partly on random runs: the angle lanes' `shift_q` and `z_q` array bits are
+  renamed and partly merged by synthesis and listed under `[[retimed]]`, and 417 of 31,124
+  compare points rest on 20,000 random cycles (`runs/second_pass.rst`).
 - Lanes 1 to 3 of `angle_lane` and `corr_lane` carry a tag pipeline that only lane 0's output
   uses. Synthesis keeps 397 such flops, and the floorplan step's dead-logic removal takes
   them out (814 cells), so the placed netlist holds none of them. The RTL still has them.
@@ -77,7 +84,10 @@ Open:
 - Mutant 15 in the fit-record FIFO (`reserved_q[1]` stuck at 0) survives because two
   reservations can never be outstanding (`doc/specification.rst` section 5.5).
 - Size: the design is about three times the estimate of 50,000 placed cells (below).
-- Hand-off views: `make views` writes them, but they were not built in the run above.
+- Hand-off views: `make views` writes them, but they were not built from the second pass.
+- Useful skew (`flow/useful_skew.tcl`) delays the clock of nine `u_solve` multiplier-row
+  registers by 21 to 42 ps; the core_clk tree itself still reaches registers up to 86 ps
+  apart at SS (`runs/second_pass/clocks_slow.rpt`).
 
 ## Size against the estimate
 
@@ -131,7 +141,10 @@ signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosy
   lock,design,bench,coverage,mutants`, synthesis through detailed placement, `signoff run
   --early` on the placed database, and `scripts/check_floorplan.tcl`.
 - `make flow`: synthesis through detailed placement with reports.
-- `make route`: clock tree, routing, final report and GDS (12 threads), then the ECO stage.
+- `make route`: clock tree, global route, useful skew, detailed route, final report and GDS
+  (12 threads).
+- `make eco`: the post-route ECO stage on the routed block (variant `eco`); then
+  `make measure signoff VARIANT=eco`.
 - `make measure`: the project's own checks on the routed block, into `build/measure`.
 - `make signoff`: all of the above and a whole sign-off run (hours; outside CI).
 - `make views`: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF and
