@@ -83,14 +83,15 @@ is about three times the 50,000-cell estimate (README).
      - The drop judged from an ideal M9 hides 1.5 to 3.2% of bump-to-strap drop
      - high
      - Drop judged from bumps at 50 um pitch per rail (``[power] sources``)
-     - signoff ``ir``: 2.04% (``runs/routing.rst``)
+     - signoff ``ir``: 2.04% (``runs/routing.rst``), 1.88% (``runs/second_pass.rst``)
      - passed
    * - DR-10
      - The band between the macro rows was over-full (about 80% final)
      - medium
      - The band holds only the correction lanes; final density at most 60% by region
-     - ``scripts/check_floorplan.tcl`` density by region: at most 50.8% routed;
-       global-route overflow 0 (``runs/clock_tree.rst``, ``runs/routing.rst``)
+     - ``scripts/check_floorplan.tcl`` density by region: at most 50.8% routed, 51.8% on the
+       second pass; global-route overflow 0 (``runs/clock_tree.rst``, ``runs/routing.rst``,
+       ``runs/second_pass.rst``)
      - passed
    * - DR-11
      - The size was estimated before scan and repair

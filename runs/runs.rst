@@ -27,6 +27,7 @@ second placement      bb083df    placement   -43.0         --         --        
 second clock tree     bb083df    cts         +7.8 (flow)   --         +15 flow  --     --          ``second_pass.rst``
 second global route   bb083df    grt         -25.4 (flow)  -71.7      +15 flow  0      --          ``second_pass.rst``
 useful skew           f1dcda3    grt         +6.2 (flow)   0          +15 flow  0      --          ``second_pass.rst``
+second routed pass    f1dcda3    route       +13.3         0          -10.5 SS  0      18,797      ``second_pass.rst``
 ====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC

@@ -15,7 +15,7 @@ the rest.
 ## Status
 
 The design is **not signed off**. The last whole sign-off run, on the second routed pass
-(`runs/second_pass.rst`, flow of commit `f1dcda3`), ended in @VERDICT@. Its one real miss is
+(`runs/second_pass.rst`, flow of commit `f1dcda3`), ended in SIGNOFF FAIL. Its one real miss is
 hold on a single endpoint, `scan_in[4]` through its port buffer to the SI pin of
 `u_counters/degenerate_count[9]`: -10.5 ps at SS, -6.6 ps at TT, -7.6 ps at FF, in both
 modes. Setup passes at every corner. The other failing items of that run were stale rows of
@@ -33,20 +33,20 @@ layout and sign-off figures below come from the second pass and sign-off run
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained period, 512-tone measurement | at most 584 cycles | @MEAS@ cycles | signoff `bench`, `workload` |
-| Last tone in to first tone out | at most 72 cycles | @LAT@ cycles | signoff `bench`, `workload` |
+| Sustained period, 512-tone measurement | at most 584 cycles | 569 cycles | signoff `bench`, `workload` |
+| Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff `bench`, `workload` |
 | Bench runs, RTL and both netlists | all pass | pass | signoff `bench`, `gatesim` |
-| Line / branch coverage | 90% / 90% | @COV@ | signoff `coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | @MUT@ | signoff `mutants` |
-| Setup slack, SS, 0.63 V, 100 C, OCV 5% | at least 0 | @SETUP@ | signoff `slack` |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | signoff `coverage` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff `mutants` |
+| Setup slack, SS, 0.63 V, 100 C, OCV 5% | at least 0 | +13.3 ps (TT +181.7, FF +227.9) | signoff `slack` |
 | Hold slack, SS / TT / FF | at least 0 | -10.5 / -6.6 / -7.6 ps (1 endpoint) | signoff `slack` |
-| Static IR drop per rail | at most 3% | @IR@ | signoff `ir` |
-| Power, workload, TT | (figure) | @PWR@ | signoff `power` |
-| Placed cells | about 50,000 | @CELLS@ (about 3 times) | signoff `placement` |
-| Utilisation at freeze / routed | 52% | 51.8% / @UTIL@ | `runs/clock_tree.rst`, signoff |
+| Static IR drop per rail | at most 3% | 1.88% (13.2 mV) | signoff `ir` |
+| Power, workload, TT | (figure) | 83.2 mW (SRAMs 29.4 mW, clock 11.6 mW) | signoff `power` |
+| Placed cells | about 50,000 | 151,228 (about 3 times) | signoff `placement` |
+| Utilisation at freeze / routed | 52% | 51.8% / 54.0% | `runs/clock_tree.rst`, signoff |
 | SLVT share | at most 32% | 15.5% | `scripts/check_floorplan.tcl` |
 | Signals on M1 to M7, every third M7 track free | held | held (0 shapes on reserved tracks) | `scripts/check_m7_tracks.py` |
-| Router violations, DRC | 0 | 0, @DRC@ | signoff `routing`, `drc` |
+| Router violations, DRC | 0 | 0, 0 judged | signoff `routing`, `drc` |
 | Scan: 8 chains balanced within one flop | held | 1,297 to 1,298 flops, flush passes | `scripts/scan_flush.sh` |
 | `axi_clk` mean insertion against `core_clk` | within 25 ps | -17.7 ps SS, -17.8 ps FF | `scripts/clock_report.tcl` |
 
