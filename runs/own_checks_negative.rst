@@ -51,3 +51,14 @@ net that climbs from M6 to M7 through ``VIA67`` at x = 0.080 um, which is a free
 A first version of ``good.def`` put the via at x = 0.225 um. The check flagged it, since the
 via's M7 pad (0.209 to 0.241 um) overlaps the reserved track at 0.208 um (0.192 to
 0.224 um). The probe was wrong, not the check, and the via was moved.
+
+``scripts/drop_map.py``
+-----------------------
+
+The drop map script is a figure generator, not a check, but it stops on input it cannot read.
+A two-column file in place of ``VDD.voltage.csv``:
+
+::
+
+    python3 scripts/drop_map.py /tmp/bad.csv build/signoff/full2/ir/VSS.voltage.csv 0.7 /tmp/x.png
+    drop_map: unexpected header in /tmp/bad.csv: ['a', 'b']                (exit 2)

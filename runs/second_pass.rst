@@ -166,6 +166,12 @@ Main figures: setup slack +13.3 ps at SS, +181.7 ps at TT, +227.9 ps at FF (func
 leakage 1.4); ``ir_drop_pct`` 1.88 (13.2 mV); wire 645,258 um. The worst setup and hold path
 of each mode and corner is in ``runs/second_pass/worst_paths.txt``.
 
+The drop map ``runs/second_pass/ir_drop_map.png`` is drawn by ``scripts/drop_map.py`` from the
+``ir`` check's ``VDD.voltage.csv`` and ``VSS.voltage.csv`` of this run (nominal 0.7 V): VDD
+drop on the left, worst 11.42 mV; VSS rise on the right, worst 13.19 mV; one pixel per um,
+blue at 0 and red at 13.19 mV. The SRAMs are the black blocks. The VSS rise is highest along
+the south edge under the SRAM rows.
+
 8. Not run
 ----------
 

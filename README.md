@@ -29,7 +29,8 @@ encoding of `op_kind` (`(* fsm_encoding = "none" *)`), with no change of logic. 
 frozen from the placed, scan-inserted netlist: die 274.752 x 172.800 um (`die_area_um2`
 47,477.1) and core 270.432 x 168.480 um (`flow/die_area.mk`, `runs/clock_tree.rst`). The
 layout and sign-off figures below come from the second pass and sign-off run
-`build/signoff/full2` (`runs/second_pass.rst`, `runs/signoff.csv`).
+`build/signoff/full2` (`runs/second_pass.rst`, `runs/signoff.csv`). The worst paths, the IR
+drop map and the own measurements of that pass are in `runs/second_pass/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
