@@ -2,7 +2,7 @@
 # useful_skew.tcl : delay the clock of registers that miss setup after GRT
 # ============================================================================
 # Usage: flow/run.sh skew   (reads and rewrites 5_1_grt.odb of FLOW_VARIANT;
-# a second run finds nothing to do)
+# a second run finds nothing to do and writes nothing)
 #
 # The core_clk tree reaches some registers of u_solve 57 ps before others
 # (runs/second_pass.rst), and repair after global route left setup misses
@@ -88,6 +88,12 @@ report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $useful_skew::target -format end -digits 3 > $ends_file
 set ends [useful_skew::ends $ends_file]
 utl::info FLW 970 "[llength $ends] endpoints below $useful_skew::target ps of setup slack."
+# Nothing to do: the database is left as it is, so the route step is not
+# made again for a new date alone
+if {[llength $ends] == 0} {
+    close $out
+    exit
+}
 
 global_route -start_incremental
 # insert_buffer legalises each new cell; without a first detailed_placement
