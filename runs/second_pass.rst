@@ -89,7 +89,8 @@ Hold repair then added 6 buffers. After the step the flow read WNS +6.2 ps at SS
 routes and a worst hold slack of 15.0 ps. The first two tries of the script stopped in
 openroad: ``insert_buffer`` divided by zero in the legaliser until a first
 ``detailed_placement`` had run in the session, and the new clock net was not found by the name
-given to it.
+given to it. Run again on the rewritten database, the script found 0 endpoints below 5 ps
+and left the database untouched (``build/logs`` of this pass).
 
 5. Detailed routing and finish
 ------------------------------
