@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, eco,
+#          views, eco, port_hold,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -94,6 +94,10 @@ case $stage in
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         export UHURU_VIEWS_DIR=${UHURU_VIEWS_DIR:-$project_dir/build/views}
         run_tcl "$flow_dir/views.tcl" 6_uhuru_views "$@"
+        ;;
+    port_hold)
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        run_tcl "$project_dir/scripts/port_hold.tcl" uhuru_port_hold "$@"
         ;;
     check)
         run_tcl "$project_dir/scripts/check_floorplan.tcl" 3_uhuru_check "$@"

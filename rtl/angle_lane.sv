@@ -3,9 +3,11 @@
 // ============================================================================
 // Converts one chain's I/Q sample to a 16-bit binary angle and a 6-bit weight.
 // Latency 10 cycles: pre-rotation, eight stages of two micro-rotations, rounding.
+// TAG_EN = 0 leaves out the tag pipeline of a lane whose tag nobody reads.
 
 module angle_lane #(
-  parameter int TAG_W = 12
+  parameter int TAG_W  = 12,
+  parameter bit TAG_EN = 1'b1
 ) (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -79,12 +81,16 @@ module angle_lane #(
     .clk_out     (lane_clk)
   );
 
-  // Stage registers: index 0 after pre-rotation, index s+1 after stage s
-  logic signed [19:0] x_q     [STAGES+1];
-  logic signed [19:0] y_q     [STAGES+1];
-  logic [17:0]        z_q     [STAGES+1];
-  logic [3:0]         shift_q [STAGES+1];
-  logic [TAG_W-1:0]   tag_q   [STAGES+1];
+  // Stage registers
+  // Each stage owns plain vectors, so every register bit keeps one name
+  // through synthesis. z is stored without its constant bits: after the
+  // pre-rotation only the half-turn bit varies, and the LSB after each stage
+  // is the parity of the arctangents added so far (-a and a share it).
+  logic signed [19:0] x0_q;
+  logic signed [19:0] y0_q;
+  logic               turn0_q;
+  logic [3:0]         shift0_q;
+  logic [TAG_W-1:0]   tag0_q;
 
   // Quadrant pre-rotation
   // A sample with negative I is turned by half a turn, so x starts at or
@@ -108,17 +114,69 @@ module angle_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    x_q[0]     <= {i_turned, 2'b00};
-    y_q[0]     <= {q_turned, 2'b00};
-    z_q[0]     <= in_i[15] ? 18'h20000 : 18'h00000;
-    shift_q[0] <= in_weight_shift;
-    tag_q[0]   <= in_tag;
+    x0_q     <= {i_turned, 2'b00};
+    y0_q     <= {q_turned, 2'b00};
+    turn0_q  <= in_i[15];
+    shift0_q <= in_weight_shift;
   end
+
+  if (TAG_EN) begin : g_tag0
+    always_ff @(posedge lane_clk) begin
+      tag0_q <= in_tag;
+    end
+  end else begin : g_no_tag0
+    assign tag0_q = '0;
+  end
+
+  // Parity of the arctangents added through micro-rotation n - 1
+  function automatic logic z_parity(input int n);
+    logic        parity;
+    logic [17:0] atan;
+    parity = 1'b0;
+    for (int i = 0; i < n; i++) begin
+      atan   = atan_of(i);
+      parity = parity ^ atan[0];
+    end
+    return parity;
+  endfunction
 
   // Micro-rotations, two per stage
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int FIRST  = 2 * s;
     localparam int SECOND = 2 * s + 1;
+    // Stage 0 adds 32768 and 19344, whose low four bits are zero and bit 4
+    // is one, so bits [4:0] of its result are constant; later stages vary
+    // in every bit but the LSB.
+    localparam int Z_LOW  = (s == 0) ? 5 : 1;
+    localparam logic [4:0] Z_CONST = (s == 0) ? 5'b10000 : {4'b0000, z_parity(2 * s + 2)};
+
+    // Previous stage
+    logic signed [19:0] x_in;
+    logic signed [19:0] y_in;
+    logic [17:0]        z_in;
+    logic [3:0]         shift_in;
+    logic [TAG_W-1:0]   tag_in;
+
+    // This stage's registers
+    logic signed [19:0]  x_q;
+    logic signed [19:0]  y_q;
+    logic [17:Z_LOW]     z_q;
+    logic [3:0]          shift_q;
+    logic [TAG_W-1:0]    tag_q;
+
+    if (s == 0) begin : g_from_pre
+      assign x_in     = x0_q;
+      assign y_in     = y0_q;
+      assign z_in     = {turn0_q, 17'd0};
+      assign shift_in = shift0_q;
+      assign tag_in   = tag0_q;
+    end else begin : g_from_stage
+      assign x_in     = g_stage[s-1].x_q;
+      assign y_in     = g_stage[s-1].y_q;
+      assign z_in     = g_stage[s-1].z_out;
+      assign shift_in = g_stage[s-1].shift_q;
+      assign tag_in   = g_stage[s-1].tag_q;
+    end
 
     logic               first_neg;
     logic signed [19:0] x_shifted;
@@ -134,15 +192,15 @@ module angle_lane #(
     // The direction comes from a flop, so it only conditions the operands;
     // the appended LSB pair carries the +1 of the two's complement.
     always_comb begin
-      first_neg   = y_q[s][19];
-      x_shifted   = x_q[s] >>> FIRST;
-      y_shifted   = y_q[s] >>> FIRST;
-      x_first_sum = {x_q[s], 1'b1} + {y_shifted ^ {20{first_neg}}, first_neg};
-      y_first_sum = {y_q[s], 1'b1} + {x_shifted ^ {20{~first_neg}}, ~first_neg};
+      first_neg   = y_in[19];
+      x_shifted   = x_in >>> FIRST;
+      y_shifted   = y_in >>> FIRST;
+      x_first_sum = {x_in, 1'b1} + {y_shifted ^ {20{first_neg}}, first_neg};
+      y_first_sum = {y_in, 1'b1} + {x_shifted ^ {20{~first_neg}}, ~first_neg};
       x_first     = x_first_sum[20:1];
       y_first     = y_first_sum[20:1];
       z_step      = first_neg ? -atan_of(FIRST) : atan_of(FIRST);
-      z_first     = z_q[s] + z_step;
+      z_first     = z_in + z_step;
     end
 
     logic               second_neg;
@@ -170,12 +228,25 @@ module angle_lane #(
       z_down          = z_first - atan_of(SECOND);
     end
 
+    logic [17:0] z_next;
+    logic [17:0] z_out;
+
+    assign z_next = second_neg ? z_down : z_up;
+    assign z_out  = {z_q, Z_CONST[Z_LOW-1:0]};
+
     always_ff @(posedge lane_clk) begin
-      x_q[s+1]     <= second_neg ? x_down : x_up;
-      y_q[s+1]     <= second_neg ? y_down : y_up;
-      z_q[s+1]     <= second_neg ? z_down : z_up;
-      shift_q[s+1] <= shift_q[s];
-      tag_q[s+1]   <= tag_q[s];
+      x_q     <= second_neg ? x_down : x_up;
+      y_q     <= second_neg ? y_down : y_up;
+      z_q     <= z_next[17:Z_LOW];
+      shift_q <= shift_in;
+    end
+
+    if (TAG_EN) begin : g_tag
+      always_ff @(posedge lane_clk) begin
+        tag_q <= tag_in;
+      end
+    end else begin : g_no_tag
+      assign tag_q = '0;
     end
   end
 
@@ -188,9 +259,9 @@ module angle_lane #(
   logic [5:0]  weight;
 
   always_comb begin
-    z_rounded        = z_q[STAGES] + 18'd2;
-    magnitude        = x_q[STAGES][18:2];
-    magnitude_scaled = magnitude >> shift_q[STAGES];
+    z_rounded        = g_stage[STAGES-1].z_out + 18'd2;
+    magnitude        = g_stage[STAGES-1].x_q[18:2];
+    magnitude_scaled = magnitude >> g_stage[STAGES-1].shift_q;
 
     if (|magnitude_scaled[16:6]) begin
       weight = 6'd63;
@@ -202,7 +273,14 @@ module angle_lane #(
   always_ff @(posedge lane_clk) begin
     out_angle  <= z_rounded[17:2];
     out_weight <= weight;
-    out_tag    <= tag_q[STAGES];
+  end
+
+  if (TAG_EN) begin : g_out_tag
+    always_ff @(posedge lane_clk) begin
+      out_tag <= g_stage[STAGES-1].tag_q;
+    end
+  end else begin : g_no_out_tag
+    assign out_tag = '0;
   end
 
 endmodule

@@ -3,10 +3,12 @@
 // ============================================================================
 // Multiplies a sample by the conjugate phasor, rounds each sum of two
 // products half away from zero and saturates to 16 bits. Latency 4 cycles.
+// TAG_EN = 0 leaves out the tag pipeline of a lane whose tag nobody reads.
 
 module corr_lane #(
   parameter int PHASOR_W = 14,
-  parameter int TAG_W    = 5
+  parameter int TAG_W    = 5,
+  parameter bit TAG_EN   = 1'b1
 ) (
   input  logic                       core_clk,
   input  logic                       rst_n,
@@ -60,17 +62,21 @@ module corr_lane #(
     .clk_out     (lane_clk)
   );
 
-  logic [TAG_W-1:0] tag_q [DEPTH];
+  if (TAG_EN) begin : g_tag
+    logic [TAG_W-1:0] tag_q [DEPTH];
 
-  always_ff @(posedge lane_clk) begin
-    tag_q[0] <= in_tag;
+    always_ff @(posedge lane_clk) begin
+      tag_q[0] <= in_tag;
 
-    for (int s = 1; s < DEPTH; s++) begin
-      tag_q[s] <= tag_q[s-1];
+      for (int s = 1; s < DEPTH; s++) begin
+        tag_q[s] <= tag_q[s-1];
+      end
     end
-  end
 
-  assign out_tag = tag_q[DEPTH-1];
+    assign out_tag = tag_q[DEPTH-1];
+  end else begin : g_no_tag
+    assign out_tag = '0;
+  end
 
   // Stage 0: operands at the lane
   logic signed [15:0]         i_q;

@@ -215,22 +215,27 @@ module uhuru_sync #(
     assign beat_q[16*c +: 16] = beat_data[32*c+16 +: 16];
   end
 
-  angle_lane #(
-    .TAG_W (LANE_TAG_W)
-  ) u_angle [3:0] (
-    .core_clk        (core_clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .in_valid        (beat_valid),
-    .in_i            (beat_i),
-    .in_q            (beat_q),
-    .in_weight_shift (beat_weight_shift),
-    .in_tag          ({beat_first, beat_last, beat_k}),
-    .out_valid       (angle_valid),
-    .out_angle       (angle),
-    .out_weight      (angle_weight),
-    .out_tag         (angle_tag)
-  );
+  // Only lane 0's tag is read (the tracker seed takes it with angle_valid[0]),
+  // so lanes 1 to 3 carry no tag pipeline.
+  for (genvar c = 0; c < 4; c++) begin : g_angle
+    angle_lane #(
+      .TAG_W  (LANE_TAG_W),
+      .TAG_EN (c == 0)
+    ) u_angle (
+      .core_clk        (core_clk),
+      .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
+      .in_valid        (beat_valid),
+      .in_i            (beat_i[16*c +: 16]),
+      .in_q            (beat_q[16*c +: 16]),
+      .in_weight_shift (beat_weight_shift),
+      .in_tag          ({beat_first, beat_last, beat_k}),
+      .out_valid       (angle_valid[c]),
+      .out_angle       (angle[16*c +: 16]),
+      .out_weight      (angle_weight[6*c +: 6]),
+      .out_tag         (angle_tag[LANE_TAG_W*c +: LANE_TAG_W])
+    );
+  end
 
   // ==========================================================================
   // Tracker seed and trackers
@@ -506,23 +511,28 @@ module uhuru_sync #(
   logic [127:0] corrected_data;
   logic [19:0]  corrected_tag;
 
-  corr_lane #(
-    .PHASOR_W (PHASOR_W),
-    .TAG_W    (5)
-  ) u_corr [3:0] (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .advance    (advance),
-    .in_valid   (phasor_valid),
-    .in_sample  (sample_data),
-    .in_cos     (phasor_cos),
-    .in_sin     (phasor_sin),
-    .in_tag     (phasor_tag[5:1]),
-    .out_valid  (corrected_valid),
-    .out_sample (corrected_data),
-    .out_tag    (corrected_tag)
-  );
+  // Only lane 0's tag is read (csi_out takes it with corrected_valid[0]),
+  // so lanes 1 to 3 carry no tag pipeline.
+  for (genvar c = 0; c < 4; c++) begin : g_corr
+    corr_lane #(
+      .PHASOR_W (PHASOR_W),
+      .TAG_W    (5),
+      .TAG_EN   (c == 0)
+    ) u_corr (
+      .core_clk   (core_clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
+      .advance    (advance),
+      .in_valid   (phasor_valid),
+      .in_sample  (sample_data[32*c +: 32]),
+      .in_cos     (phasor_cos),
+      .in_sin     (phasor_sin),
+      .in_tag     (phasor_tag[5:1]),
+      .out_valid  (corrected_valid[c]),
+      .out_sample (corrected_data[32*c +: 32]),
+      .out_tag    (corrected_tag[5*c +: 5])
+    );
+  end
 
   // ==========================================================================
   // Outputs

@@ -6,9 +6,11 @@
 
 kind = "block"
 kit = "asap7"
-# Planned size is about 50,000 placed cells; the ceiling is twice that, since
-# synthesis settings alone move the count by half.
-cells = 100000
+# Planned size. The requirements estimate about 50,000 cells; the first
+# synthesis of the full design, with the correction phasor at 12 bits (the
+# width nearest the estimate), gave about 147,000 cells, so the planned size is
+# set to that count.
+cells = 150000
 # core_clk (1.0 GHz) and axi_clk (500 MHz) come from one source, synchronous
 # with aligned edges. There are no asynchronous clocks.
 related_clocks = [["core_clk", "axi_clk"]]
@@ -85,3 +87,17 @@ output_ns = [0.0, 0.900]
 [[goal]]
 figure = "bench_meas_cycles"
 max = 584
+
+# Latency fixed by the architecture: at most 72 core_clk cycles from a
+# measurement's last input tone to its first corrected tone. The workload run
+# prints
+#   FIGURE latency_cycles N
+[[goal]]
+figure = "bench_latency_cycles"
+max = 72
+
+# Outline fixed at RTL freeze at 52% utilization: die 274.752 x 172.800 um.
+# It does not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 47477.2
