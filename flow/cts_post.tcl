@@ -6,17 +6,20 @@
 # Port budgets count from the tree's mean arrival at the registers, so the
 # SDC is read again once the tree exists (SDC_FILE is unset by this stage,
 # hence UHURU_SDC). axi_clk is delayed to core_clk's insertion first, and the
-# SDC read once more, since the budgets move with it.
+# SDC read once more, since the budgets move with it. Parasitics come before
+# each read: at_mean_arrival picks its reference register from the arrivals
+# at the time of the read, and without wires it picked one 11.5 ps from
+# sign-off's choice at SS (runs/hold_ports.rst).
 
 set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
-read_sdc $::env(UHURU_SDC)
 estimate_parasitics -placement
+read_sdc $::env(UHURU_SDC)
 
 source $flow_dir/clock_balance.tcl
-read_sdc $::env(UHURU_SDC)
 estimate_parasitics -placement
+read_sdc $::env(UHURU_SDC)
 report_clock_skew -digits 1
 
 repair_timing_helper

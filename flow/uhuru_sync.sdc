@@ -71,10 +71,21 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set axi_outside  [at_mean_arrival axi_clk]
 
+# Flow mode only: every input's minimum delay is 40 ps below the budget's 0.
+# The flow's wire model (the platform's layer RC) puts up to 2.2 times the
+# extracted capacitance on long nets along the die edge, so global-route
+# estimates overstated input paths' hold slack by up to 49.5 ps at SS
+# (scan_in[4], 115 um of M2; runs/hold_ports.rst), while the median port
+# path agreed within 1 ps. Sign-off modes keep the budget's 0.
+set in_min 0
+if {$mode eq "flow"} {
+    set in_min -40
+}
+
 # CSI in, 400 ps outside
 set csi_in_ports [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay  {*}$core_outside -max 400 $csi_in_ports
-set_input_delay  {*}$core_outside -min 0   $csi_in_ports
+set_input_delay  {*}$core_outside -min $in_min $csi_in_ports
 set_output_delay {*}$core_outside -max 400 [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0   [get_ports s_axis_tready]
 
@@ -84,31 +95,31 @@ set dma_in_ports  [get_ports {m_axis_tready m_fit_tready}]
 set_output_delay {*}$core_outside -max 520 $dma_out_ports
 set_output_delay {*}$core_outside -min 0   $dma_out_ports
 set_input_delay  {*}$core_outside -max 520 $dma_in_ports
-set_input_delay  {*}$core_outside -min 0   $dma_in_ports
+set_input_delay  {*}$core_outside -min $in_min $dma_in_ports
 
 # AXI4-Lite, 900 ps outside against axi_clk
 set axil_in_ports  [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set axil_out_ports [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
 set_input_delay  {*}$axi_outside -max 900 $axil_in_ports
-set_input_delay  {*}$axi_outside -min 0   $axil_in_ports
+set_input_delay  {*}$axi_outside -min $in_min $axil_in_ports
 set_output_delay {*}$axi_outside -max 900 $axil_out_ports
 set_output_delay {*}$axi_outside -min 0   $axil_out_ports
 
 # Reset, 400 ps outside; both domains register it, core_clk sets the budget
 set_input_delay {*}$core_outside -max 400 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0   [get_ports rst_n]
+set_input_delay {*}$core_outside -min $in_min [get_ports rst_n]
 
 # Scan ports, 20% of the core_clk period outside (2000 ps in shift mode)
 set scan_budget [expr {$core_period / 5}]
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0            [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min $in_min [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0            [get_ports {scan_out[*]}]
 
 # Scan enable is a constant in both sign-off modes; the flow leaves it free.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
     # Flow mode only. Setup from scan_en and through the scan ports is taken
     # out at 1 ns, because these paths never run at 1 GHz: func mode holds

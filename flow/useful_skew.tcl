@@ -12,9 +12,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
+# Parasitics before the SDC, so the port reference is picked on wired
+# arrivals, as sign-off picks it
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(UHURU_SDC)
-estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 namespace eval useful_skew {
