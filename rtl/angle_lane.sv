@@ -81,17 +81,6 @@ module angle_lane #(
     .clk_out     (lane_clk)
   );
 
-  // Stage registers
-  // Each stage owns plain vectors, so every register bit keeps one name
-  // through synthesis. z is stored without its constant bits: after the
-  // pre-rotation only the half-turn bit varies, and the LSB after each stage
-  // is the parity of the arctangents added so far (-a and a share it).
-  logic signed [19:0] x0_q;
-  logic signed [19:0] y0_q;
-  logic               turn0_q;
-  logic [3:0]         shift0_q;
-  logic [TAG_W-1:0]   tag0_q;
-
   // Quadrant pre-rotation
   // A sample with negative I is turned by half a turn, so x starts at or
   // above zero and the micro-rotations cover the remaining half plane.
@@ -113,29 +102,41 @@ module angle_lane #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    x0_q     <= {i_turned, 2'b00};
-    y0_q     <= {q_turned, 2'b00};
-    turn0_q  <= in_i[15];
-    shift0_q <= in_weight_shift;
-  end
+  // Pre-rotation registers
+  // Each stage owns plain vectors in its own block, so every register bit
+  // keeps one name through synthesis. z is stored without its constant
+  // bits: after the pre-rotation only the half-turn bit varies, and the LSB
+  // after each stage is the parity of the arctangents added so far (-a and
+  // a share it).
+  if (1) begin : g_pre
+    logic signed [19:0] x_q;
+    logic signed [19:0] y_q;
+    logic               turn_q;
+    logic [3:0]         shift_q;
+    logic [TAG_W-1:0]   tag_q;
 
-  if (TAG_EN) begin : g_tag0
     always_ff @(posedge lane_clk) begin
-      tag0_q <= in_tag;
+      x_q     <= {i_turned, 2'b00};
+      y_q     <= {q_turned, 2'b00};
+      turn_q  <= in_i[15];
+      shift_q <= in_weight_shift;
     end
-  end else begin : g_no_tag0
-    assign tag0_q = '0;
+
+    if (TAG_EN) begin : g_tag
+      always_ff @(posedge lane_clk) begin
+        tag_q <= in_tag;
+      end
+    end else begin : g_no_tag
+      assign tag_q = '0;
+    end
   end
 
   // Parity of the arctangents added through micro-rotation n - 1
   function automatic logic z_parity(input int n);
-    logic        parity;
-    logic [17:0] atan;
+    logic parity;
     parity = 1'b0;
     for (int i = 0; i < n; i++) begin
-      atan   = atan_of(i);
-      parity = parity ^ atan[0];
+      parity = parity ^ (atan_of(i) % 18'd2 != 18'd0);
     end
     return parity;
   endfunction
@@ -165,11 +166,11 @@ module angle_lane #(
     logic [TAG_W-1:0]    tag_q;
 
     if (s == 0) begin : g_from_pre
-      assign x_in     = x0_q;
-      assign y_in     = y0_q;
-      assign z_in     = {turn0_q, 17'd0};
-      assign shift_in = shift0_q;
-      assign tag_in   = tag0_q;
+      assign x_in     = g_pre.x_q;
+      assign y_in     = g_pre.y_q;
+      assign z_in     = {g_pre.turn_q, 17'd0};
+      assign shift_in = g_pre.shift_q;
+      assign tag_in   = g_pre.tag_q;
     end else begin : g_from_stage
       assign x_in     = g_stage[s-1].x_q;
       assign y_in     = g_stage[s-1].y_q;

@@ -75,15 +75,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
-# Synthesis keeps the registers of the angle lanes' unpacked arrays but names
-# them after a flattened array: RTL shift_q[k][b] is the netlist's
-# shift_q[k/2][4*(k%2)+b], and z_q's 18-bit elements are packed into
-# z_q[0][...]; constant and equal bits of z_q are merged, some of them under
-# the name of the adder output z_first. What they feed (out_angle,
-# out_weight) rests on the random runs; equiv and gatesim compare them fully.
+# Each angle-lane stage register is a plain vector with one name per bit,
+# and z is stored without its constant bits. Synthesis still merges z bits
+# that are equal, or one the inverse of another, after the first
+# micro-rotations (stage 0 keeps 4 of its 13 z bits), so z_q rests on the
+# random runs; equiv and gatesim compare what it feeds in full.
 [[retimed]]
-registers = ["u_angle*.shift_q*", "u_angle*.z_q*"]
-reason = "synthesis renames the angle lanes' shift_q and z_q array bits and merges constant z_q bits"
+registers = ["g_angle*.u_angle.g_stage*.z_q*"]
+reason = "synthesis merges equal and inverse z_q bits of the angle lanes' first stages"
 
 [[inserted]]
 hold = { scan_en = 0 }
