@@ -14,13 +14,19 @@ VARIANT ?= base
 FINAL   := build/flow/results/asap7/uhuru_sync/$(VARIANT)
 THREADS ?= 8
 
-.PHONY: test model-test vectors-check unit bench-signoff ci-flow early check \
+.PHONY: test model-test vectors-check unit bench-signoff ci-placed ci-flow early check \
         flow route eco measure signoff views clean
 
 # ----------------------------------------------------------------------------
-# CI: model, bench, synthesis through detailed placement, early constraints
+# CI: model and unit tests, the function checks, and the flow through
+# placement (variant ci) with the early constraint check and the floorplan
+# check on its database. The function checks and the flow run side by side
+# at pinned thread counts: 6 jobs and 8 threads.
 # ----------------------------------------------------------------------------
-test: model-test vectors-check unit bench-signoff ci-flow early check
+CI_RESULTS := build/flow/results/asap7/uhuru_sync/ci
+
+test: model-test vectors-check unit
+	$(MAKE) -j 2 bench-signoff ci-placed
 
 model-test:
 	python3 model/test_model.py
@@ -32,20 +38,27 @@ unit:
 	for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
 
 bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
 
+ci-placed:
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) check
+
+# Global placement without its timing and routability passes, which take
+# 27 of its 28 minutes at 150,000 cells; the base variant keeps them.
+# Detailed placement is included: before legalisation the SRAM keep-outs
+# hold cells.
 ci-flow:
-	$(FLOW) synth
-	test -f flow/die_area.mk || $(FLOW) size
-	$(FLOW) floorplan
-	$(FLOW) place
+	NUM_CORES=8 $(FLOW) synth FLOW_VARIANT=ci
+	NUM_CORES=8 $(FLOW) floorplan FLOW_VARIANT=ci
+	NUM_CORES=8 $(FLOW) place FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 early:
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(CONFIG) --early $(CI_RESULTS)/3_place.odb --out build/signoff/early
 
-# Detailed placement is included: before legalisation the SRAM keep-outs hold cells.
 check:
-	$(FLOW) check
+	NUM_CORES=8 $(FLOW) check FLOW_VARIANT=ci
 
 # ----------------------------------------------------------------------------
 # Full flow and sign-off (hours; outside CI)
