@@ -36,7 +36,9 @@ at least 4 ``axi_clk`` cycles.
 
 The CSI input comes from the adjacent channel estimator on the west edge, with 400 ps of the
 cycle outside the block in both directions. The corrected CSI and the fit records go to the
-sensing DMA on the east edge, with 520 ps outside the block. The AXI4-Lite port is on the north
+sensing DMA on the east edge, with 520 ps outside the block. ``m_axis_tready`` and
+``m_fit_tready`` are combinational into the block: they reach the output FIFOs' pop logic
+before a flop, within the same 520 ps budget, and no output port combinationally. The AXI4-Lite port is on the north
 edge and has 900 ps outside the block in each direction against ``axi_clk``.
 
 4. Test

@@ -81,6 +81,13 @@ tones kept, from 1 to 512.
 3. Outputs
 ==========
 
+``m_axis_tready`` and ``m_fit_tready`` are not registered at the pins. Each goes through
+logic into the pop side of its output FIFO (``u_out/u_tone_fifo`` and
+``u_out/u_record_fifo``) within the same ``core_clk`` cycle, so the sink may drive them
+anywhere within the 520 ps input budget of ``doc/specification.rst`` section 8. Neither
+reaches an output port without a flop between. Every ``m_axis`` and ``m_fit`` output comes
+from a flop.
+
 3.1 Corrected CSI
 -----------------
 

@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, eco, port_hold,
+#          views, eco, port_hold, clock_branches,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -94,6 +94,10 @@ case $stage in
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         export UHURU_VIEWS_DIR=${UHURU_VIEWS_DIR:-$project_dir/build/views}
         run_tcl "$flow_dir/views.tcl" 6_uhuru_views "$@"
+        ;;
+    clock_branches)
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        run_tcl "$project_dir/scripts/clock_branches.tcl" uhuru_clock_branches "$@"
         ;;
     port_hold)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc

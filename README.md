@@ -112,8 +112,13 @@ about three times the estimate. The table below gives the synthesised cells of e
 The exact cross products D (47 bits) and Nc (68 bits) in each accumulator and the wide
 multiply-accumulates behind them, the shared solver's normalisers and multiplier, and fast
 adders in every pipelined stage account for most of the difference. Nothing was padded or cut
-to move the count. Sign-off's size check allows 150,000 synthesised cells (1.5 times the
-locked 100,000). The synthesised netlist has 146,828 cells, of which 137,120 are logic cells.
+to move the count.
+
+The locked planned size (`cells` in `signoff/uhuru_sync.limits.toml`) is 150,000 cells. The
+requirements estimate about 50,000; the planned size was corrected to the count of the first
+synthesis of the full design at `PHASOR_W` = 12, which is the 146,836 cells of the table above.
+Sign-off's size check allows 1.5 times the planned size. The synthesised netlist of the second
+routed pass had 146,828 cells, of which 137,120 were logic cells.
 
 ## Layout of the repository
 
