@@ -311,6 +311,62 @@ the extracted parasitics (``flow/eco.tcl``). The two mean insertions
 must then lie within 25 ps of each other at SS and at FF (``scripts/clock_report.tcl``). The reset
 ``rst_n`` is synchronous, registered once in each domain, and clears control state only.
 
+The reset's minimum length is 4 ``axi_clk`` cycles, which is 8 ``core_clk`` cycles (8 ns).
+
+* ``rst_n`` is the only reset.
+* The ``CTRL`` session clear is not a reset. It is one register write with no length, and it
+  clears only the sessions' fits (``doc/interface.rst``, section 6).
+* A reset is in phase 0 when the first edge that samples it low is an ``axi_clk`` edge.
+* A reset is in phase 1 when that edge is the ``core_clk`` edge between two ``axi_clk`` edges.
+* A reset of 8 ``core_clk`` cycles is released in the phase it was asserted in.
+* A reset of 9 ``core_clk`` cycles is released in the other phase.
+* In phase 1, a reset of 9 ``core_clk`` cycles spans 4 ``axi_clk`` edges, the minimum in that domain.
+
+The bench's ``reset`` run covers the reset cases in the table below. A step is a ``note`` of
+``run_reset()`` in ``model/gen_vectors.py``.
+
+===========================================  ================================================
+Case                                         Run, step
+===========================================  ================================================
+Within a measurement, output streaming       reset 1 (phase 0, 8 cycles); reset 5
+Idle, fit records held                       reset 2 (phase 1, 8 cycles)
+While overlength beats are dropped           reset 4 (phase 1, 8 cycles)
+Minimum length, 8 ``core_clk`` cycles        reset 1, 2, 4, 6; reset 5 (phase 0 and phase 1)
+Minimum ``axi_clk`` length, 9 cycles         reset 5 (phase 1)
+Asserted in phase 0, released in phase 0     reset 1; reset 5
+Asserted in phase 0, released in phase 1     reset 3 (9 cycles); reset 5
+Asserted in phase 1, released in phase 1     reset 2; reset 4; reset 5
+Asserted in phase 1, released in phase 0     reset 5
+Write and read awaiting their responses      reset 3
+Write and read taken as the reset acts       reset 5: a ``CTRL`` write of 2 (enable 0 and a
+                                             session clear) and a ``MEAS_COUNT`` read, taken
+                                             on the edge that first samples the reset
+                                             (phase 0) or one ``core_clk`` cycle before it
+                                             (phase 1), in all four phase combinations
+Random start state                           reset 6: six resets of 8 cycles; sessions,
+                                             lengths, input gaps, output readiness, the
+                                             reset's point and its phase are drawn from
+                                             the run's seed (110)
+``s_axis`` beat in the first cycle after     reset 1; reset 4; reset 5
+AXI4-Lite read and write in the first cycle  reset 1; reset 2; reset 3; reset 5
+Together with another reset                  none: ``rst_n`` is the only reset
+Power-up from a random flop state            not in the bench; signoff ``gatesim``
+===========================================  ================================================
+
+* A reset flagged ``RESET_AXIS_NEXT`` fails the bench unless an ``s_axis`` beat is offered in
+  the first ``core_clk`` cycle after its release.
+* A reset flagged ``RESET_AXIL_NEXT`` fails the bench unless an AXI4-Lite address is offered in
+  the first ``axi_clk`` cycle after its release.
+* With seed 110, reset 6 draws 5 resets within a measurement, after its tone 13 to 63.
+* With seed 110, reset 6 draws 1 reset after a wait of 68 ``core_clk`` cycles behind a
+  measurement's last beat.
+* With seed 110, reset 6 draws 4 resets in phase 0 and 2 in phase 1.
+* After every reset the bench checks the outputs that ``doc/interface.rst`` section 5 holds at 0.
+* After every reset the bench fails on an ``m_axis`` or ``m_fit`` valid before a new input beat
+  is taken.
+* Each step then reads back the settings, the counters or the session state and compares them
+  with the model's.
+
 Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with the
 test enable on ``scan_en``: one for each buffer set, each angle lane, each correction lane,
 each fit accumulator and the solver. Every flop is replaced by a scan flop after synthesis, and
@@ -403,7 +459,9 @@ slopes           Slopes near plus and minus half a turn a tone
 csr              Registers, counters, mid-measurement settings (a TRACK_SHIFT change on
                  noisy measurements among them), read-back, enable
 clear            Session clear with a fit in flight and while idle
-reset            Reset mid-stream, minimum length, access after reset
+reset            Reset mid-stream, minimum length, each phase of assertion and release,
+                 register transfers at the reset edge, random start states, access in
+                 the first cycle after reset (section 7)
 ===============  ==================================================================
 
 The runs reach 99.4% of the RTL's lines and 98.5% of its branches, and catch 29 of 30 mutants

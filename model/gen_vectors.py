@@ -70,7 +70,14 @@ OP_NOTE = 0x10
 OP_RELEASE_FIT = 0x11
 OP_END = 0xFF
 
-RESET_CSR_IN_FLIGHT = 1
+# Flags of OP_RESET
+RESET_CSR_IN_FLIGHT = 1   # a write and a read wait for their responses at the reset
+RESET_CSR_AT_EDGE = 2     # a CTRL write and a MEAS_COUNT read are taken as the reset is sampled
+RESET_AXIS_NEXT = 4       # the bench requires an s_axis beat in the first core_clk cycle after it
+RESET_AXIL_NEXT = 8       # the bench requires an AXI4-Lite address in the first axi_clk cycle after it
+
+# Minimum reset length: 4 axi_clk cycles, 8 core_clk cycles (doc/interface.rst, section 5)
+RESET_MIN = 8
 
 
 # ----------------------------------------------------------------------------
@@ -811,7 +818,7 @@ def run_clear():
 
 
 def run_reset():
-    """Reset in mid-stream, at its minimum length, in each axi_clk phase."""
+    """Reset in mid-stream, at its minimum length, in each axi_clk phase, from random states."""
     run = Run("reset", 110)
     run.measurement(5, 256, 0.041, 0.2)
     run.write(ADDR_REF_CHAIN, 1)
@@ -824,7 +831,8 @@ def run_reset():
     run.note(1)
     run.ready_axis(50)
     run.measurement(5, 512, 0.043, 0.4)
-    run.measurement(5, 512, 0.044, 0.5, during=[(300, "reset", (8, 0, 0))])
+    both_next = RESET_AXIS_NEXT | RESET_AXIL_NEXT
+    run.measurement(5, 512, 0.044, 0.5, during=[(300, "reset", (RESET_MIN, 0, both_next))])
     run.measurement(5, 128, 0.045, 0.6)
     run.read_write(ADDR_SESSION_SEL, 5)
     run.ready_axis(100)
@@ -838,7 +846,7 @@ def run_reset():
     run.measurement(5, 64, 0.046, 0.7)
     run.measurement(6, 64, 0.2, 0.1)
     run.wait(200)
-    run.reset(8, 1)
+    run.reset(RESET_MIN, 1, RESET_AXIL_NEXT)
     run.read_write(ADDR_SESSION_SEL, 3)
     run.ready_fit(100)
     run.wait(60)
@@ -849,18 +857,73 @@ def run_reset():
 
     # Reset with register transfers in flight, phase 0, released in phase 1
     run.note(3)
-    run.measurement(6, 256, 0.2, 0.2, during=[(128, "reset", (9, 0, RESET_CSR_IN_FLIGHT))])
+    run.measurement(6, 256, 0.2, 0.2,
+                    during=[(128, "reset", (9, 0, RESET_CSR_IN_FLIGHT | RESET_AXIL_NEXT))])
     run.read_write(ADDR_REF_CHAIN, 2)
     run.measurement(6, 128, 0.21, 0.3)
     run.check_settings()
 
     # Reset while an overlength packet is dropped, phase 1
     run.note(4)
-    run.measurement(7, 700, 0.1, 0.4, during=[(600, "reset", (8, 1, 0))])
+    run.measurement(7, 700, 0.1, 0.4, during=[(600, "reset", (RESET_MIN, 1, RESET_AXIS_NEXT))])
     run.measurement(7, 96, 0.1, 0.5)
     run.measurement(7, 96, 0.1, 0.6)
     run.check_counters()
     run.check_session(7)
+
+    # A CTRL write (enable 0, session clear) and a MEAS_COUNT read taken as the
+    # reset is sampled, mid-measurement with output streaming, asserted and
+    # released in each phase: 8 cycles keep the phase, 9 change it. In phase 1,
+    # 9 cycles hold 4 axi_clk edges, the minimum in that domain.
+    run.note(5)
+    run.ready_axis(50)
+    for index, (length, phase) in enumerate(((RESET_MIN, 0), (RESET_MIN + 1, 0),
+                                             (RESET_MIN, 1), (RESET_MIN + 1, 1))):
+        flags = RESET_CSR_AT_EDGE | both_next
+        run.measurement(8, 160, 0.07, 0.1 + 0.3 * index)
+        run.measurement(8, 200, 0.071, 0.2 + 0.3 * index,
+                        during=[(120, "reset", (length, phase, flags))])
+        run.measurement(8, 96, 0.072, 0.3 + 0.3 * index)
+        run.read_write(ADDR_SESSION_SEL, 8)
+    run.ready_axis(100)
+    run.check_counters()
+    run.check_settings()
+    run.check_session(8)
+
+    # Resets from random states: sessions, lengths, input gaps, output
+    # readiness, the reset's point and its phase are drawn from the run's seed.
+    # A reset lands within a measurement or up to 160 cycles after its last beat.
+    run.note(6)
+    run.gaps(85, 20, 1, 16)
+    run.ready_axis(70, 10, 1, 60)
+    run.ready_fit(60, 10, 1, 60)
+    sessions = (2, 5, 11)
+    for _ in range(6):
+        session = run.rng.choice(sessions)
+        run.measurement(session, run.rng.randrange(72, 200), run.rng.uniform(-0.2, 0.2),
+                        run.rng.random())
+        session = run.rng.choice(sessions)
+        n_tones = run.rng.randrange(72, 200)
+        slope = run.rng.uniform(-0.2, 0.2)
+        intercept = run.rng.random()
+        phase = run.rng.randrange(2)
+        if run.rng.randrange(2):
+            tone = run.rng.randrange(8, n_tones - 63)
+            run.measurement(session, n_tones, slope, intercept,
+                            during=[(tone, "reset", (RESET_MIN, phase, 0))])
+        else:
+            first = run.measurement(session, n_tones, slope, intercept)
+            run.wait_in(first + n_tones - 1)
+            run.wait(run.rng.randrange(160))
+            run.reset(RESET_MIN, phase)
+    run.measurement(5, 96, 0.05, 0.5)
+    run.gaps(100)
+    run.ready_axis(100)
+    run.ready_fit(100)
+    run.check_counters()
+    run.check_settings()
+    for session in sessions:
+        run.check_session(session)
     return run
 
 

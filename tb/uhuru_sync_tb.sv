@@ -41,7 +41,15 @@ module uhuru_sync_tb;
   localparam logic [7:0] OP_END         = 8'hFF;
 
   localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CTRL        = 8'h04;
   localparam logic [7:0] ADDR_FADE_THRESH = 8'h10;
+  localparam logic [7:0] ADDR_MEAS_COUNT  = 8'h18;
+
+  // Flags of OP_RESET (model/gen_vectors.py, RESET_*)
+  localparam int RESET_CSR_IN_FLIGHT = 0;
+  localparam int RESET_CSR_AT_EDGE   = 1;
+  localparam int RESET_AXIS_NEXT     = 2;
+  localparam int RESET_AXIL_NEXT     = 3;
 
   // ==========================================================================
   // Clocks
@@ -209,6 +217,8 @@ module uhuru_sync_tb;
   pattern_t    cmd_fit_pattern = ALWAYS;
   int          cmd_release_beat = -1;
   int          cmd_release_offset = 0;
+  logic        cmd_axis_next = 1'b0;
+  logic        cmd_axil_next = 1'b0;
 
   // Input driver and output checkers
   int     drv_next = 0;
@@ -244,6 +254,8 @@ module uhuru_sync_tb;
   int          in_meas = 0;
   int          release_beat = -1;
   int          release_offset = 0;
+  logic        axis_next = 1'b0;
+  logic        axil_next = 1'b0;
   int          release_seen = -1;
   longint      release_cycle = 0;
   int          axis_ptr = 0;
@@ -271,6 +283,8 @@ module uhuru_sync_tb;
     in_meas <= drv_meas;
     release_beat <= cmd_release_beat;
     release_offset <= cmd_release_offset;
+    axis_next <= cmd_axis_next;
+    axil_next <= cmd_axil_next;
     release_seen <= drv_release_seen;
     release_cycle <= drv_release_cycle;
     axis_ptr <= mon_axis_ptr;
@@ -311,6 +325,30 @@ module uhuru_sync_tb;
 
   always @(posedge axi_clk) begin
     axi_rst_hist <= {axi_rst_hist[0], rst_n};
+  end
+
+  // Access in the first cycle after a reset
+  // A reset with RESET_AXIS_NEXT must see an s_axis beat offered in the
+  // first core_clk cycle after its release, and one with RESET_AXIL_NEXT an
+  // AXI4-Lite address in the first axi_clk cycle after it. The counters give
+  // the edges that have sampled rst_n high since the release, so a value of 1
+  // at an edge closes the first cycle. The check runs at rising edges, where
+  // what was driven at the falling edge before has settled.
+  int core_since_reset = 0;
+  int axi_since_reset = 0;
+
+  always @(posedge core_clk) begin
+    core_since_reset <= rst_n ? core_since_reset + 1 : 0;
+    if (axis_next && core_since_reset == 1 && !s_axis_tvalid) begin
+      fail("no s_axis beat offered in the first core_clk cycle after reset");
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    axi_since_reset <= rst_n ? axi_since_reset + 1 : 0;
+    if (axil_next && axi_since_reset == 1 && !s_axil_awvalid && !s_axil_arvalid) begin
+      fail("no AXI4-Lite address offered in the first axi_clk cycle after reset");
+    end
   end
 
   always @(negedge core_clk) begin
@@ -854,36 +892,76 @@ module uhuru_sync_tb;
     s_axil_arvalid = 1'b0;
   endtask
 
+  // Offer a CTRL write (enable 0 and a session clear) and a MEAS_COUNT read
+  // so that they are taken on the axi_clk edge that first samples the reset
+  // (phase 0) or one core_clk cycle before it (phase 1). Either way a value
+  // crosses between the domains while the reset is sampled. Returns at the
+  // falling edge where rst_n falls; in phase 0 the channels stay offered.
+  task automatic csr_at_edge(input int phase);
+    axi_cycle();
+    if (!(s_axil_awready && s_axil_wready && s_axil_arready)) begin
+      fail("register transfer at the reset edge: a channel is not ready");
+    end
+    s_axil_awaddr = ADDR_CTRL;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = 32'd2;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = ADDR_MEAS_COUNT;
+    s_axil_arvalid = 1'b1;
+    cmd_b_expected = 1'b1;
+    cmd_r_expected = 1'b1;
+    if (phase != 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
   // rst_n low for length rising edges of core_clk. Phase 0 makes the first
   // edge that samples it an axi_clk edge, phase 1 the edge between.
   task automatic apply_reset(input int length, input int phase, input int flags);
-    if (flags[0]) begin
+    logic at_edge;
+
+    at_edge = flags[RESET_CSR_AT_EDGE] && phase == 0;
+    if (flags[RESET_CSR_IN_FLIGHT]) begin
       csr_in_flight();
     end
-    do begin
-      @(negedge core_clk);
-    end while (axi_clk !== (phase == 0 ? 1'b0 : 1'b1));
+    if (flags[RESET_CSR_AT_EDGE]) begin
+      csr_at_edge(phase);
+    end else begin
+      do begin
+        @(negedge core_clk);
+      end while (axi_clk !== (phase == 0 ? 1'b0 : 1'b1));
+    end
 
     rst_n = 1'b0;
+    cmd_axis_next = 1'b0;
+    cmd_axil_next = 1'b0;
     cmd_in_flush = 1'b1;
     cmd_out_discard = 1'b1;
     cmd_axis_reset_to = cmd_axis_end;
     cmd_fit_reset_to = cmd_fit_end;
     cmd_b_expected = 1'b0;
     cmd_r_expected = 1'b0;
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_arvalid = 1'b0;
+    s_axil_awvalid = at_edge;
+    s_axil_wvalid = at_edge;
+    s_axil_arvalid = at_edge;
     s_axil_bready = 1'b0;
     s_axil_rready = 1'b0;
     repeat (length) begin
       @(negedge core_clk);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
     end
 
     rst_n = 1'b1;
     cmd_in_flush = 1'b0;
     cmd_out_discard = 1'b0;
+    cmd_axis_next = flags[RESET_AXIS_NEXT];
+    cmd_axil_next = flags[RESET_AXIL_NEXT];
     cmd_progress = cycle;
+    $display("note: reset of %0d core_clk cycles, phase %0d, flags %0h, released at cycle %0d",
+             length, phase, flags, cycle);
   endtask
 
   task automatic wait_in(input int index);
