@@ -139,6 +139,39 @@ is about three times the 50,000-cell estimate (README).
      - A chain starts at its first unfaded tone: r and phi loaded, no slope update
      - ``model/test_model.py`` case (c); bench ``fades``
      - passed
+   * - C-1
+     - Lanes 1 to 3 of ``angle_lane`` and ``corr_lane`` carry a tag pipeline whose outputs
+       nothing reads (397 flops after synthesis, removed only by the floorplan step)
+     - low
+     - ``TAG_EN`` parameter; only lane 0 of each unit has the tag pipeline (change after
+       freeze, for this finding)
+     - bench (10 runs), ``equiv`` and ``rtl`` of the third routed pass
+     - open
+   * - C-2
+     - ``rtl`` rests 417 of 31,124 compare points on random cycles, since synthesis renames the
+       angle lanes' ``shift_q`` and ``z_q`` array bits and merges constant ones
+     - low
+     - Stage registers are plain vectors, one block a stage; z is stored without its constant
+       bits. Synthesis still merges equal and inverse z bits, so ``[[retimed]]`` keeps
+       ``z_q`` only
+     - ``rtl`` of the third routed pass
+     - open
+   * - C-3
+     - CI took 47 min 30 s against an aim of 20 min
+     - low
+     - CI places without the timing and routability passes of global placement (variant
+       ``ci``), and runs the function checks beside the flow at pinned counts
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - open
+   * - C-4
+     - ``m_axis_tready`` and ``m_fit_tready`` reach the output FIFOs' pop logic before a
+       flop
+     - low
+     - Kept. ``doc/interface.rst`` and ``doc/integration.rst`` state that both are
+       combinational into the block within the 520 ps budget and reach no output port
+       combinationally
+     - ``scripts`` query on the second pass: no path to an output; sign-off ``slack``
+     - open
 
 2. Notes carried into the design
 ================================
