@@ -45,6 +45,6 @@ foreach port {m_axis_tready m_fit_tready} {
 }
 close $out
 if {$failed} {
-    utl::error FLW 960 "a ready input reaches an output port; see $::env(UHURU_OUT)"
+    utl::error FLW 974 "a ready input reaches an output port; see $::env(UHURU_OUT)"
 }
 puts "ready_paths: wrote $::env(UHURU_OUT)"
