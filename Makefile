@@ -97,15 +97,27 @@ measure: route
 signoff: route measure
 	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS)
 
-# Hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each),
-# final netlist, SPEF and the SDC, into build/views
+# Hand-off views into build/views: LEF abstract with every reserved M7 track
+# open, Liberty at SS and FF (one session each), final netlist, GDS, SPEF and
+# the SDC. Then the LEF's M7 check and the read-back into a top at both
+# corners; their logs go to build/views/logs.
+VIEWS := $(CURDIR)/build/views
+
 views: route
-	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=$(VARIANT) CORNERS=slow
-	NUM_CORES=4 $(FLOW) views FLOW_VARIANT=$(VARIANT) CORNERS=fast
+	mkdir -p $(VIEWS)/logs
+	for corner in slow fast; do \
+		UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) views FLOW_VARIANT=$(VARIANT) \
+			CORNERS=$$corner LOG_DIR=$(VIEWS)/logs || exit 1; \
+	done
 	cp $(FINAL)/6_final.gds build/views/uhuru_sync.gds
 	cp $(FINAL)/6_final.v build/views/uhuru_sync.v
 	cp $(FINAL)/6_final.spef build/views/uhuru_sync.spef
 	cp flow/uhuru_sync.sdc build/views/uhuru_sync.sdc
+	python3 scripts/check_m7_lef.py build/views/uhuru_sync.lef | tee $(VIEWS)/logs/m7_lef.log
+	for corner in slow fast; do \
+		UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) views_check FLOW_VARIANT=$(VARIANT) \
+			CORNERS=$$corner LOG_DIR=$(VIEWS)/logs || exit 1; \
+	done
 
 clean:
 	rm -rf build/flow build/signoff build/measure build/views

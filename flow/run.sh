@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, eco, port_hold, clock_branches,
+#          views, views_check, eco, port_hold, clock_branches, ready_paths,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -43,6 +43,29 @@ orfs() {
         NUM_CORES=$num_cores \
         DONT_USE_CELLS="$dont_use" \
         "$@"
+}
+
+# The views folder as an absolute path, since make runs in $FLOW_HOME
+views_dir() {
+    local dir=${UHURU_VIEWS_DIR:-$project_dir/build/views}
+    case $dir in
+        /*) echo "$dir" ;;
+        *)  echo "$PWD/$dir" ;;
+    esac
+}
+
+# The value of a make variable given on the command line, else of the
+# environment: make_arg NAME ARGS...
+make_arg() {
+    local name=$1
+    local value=${!name:-}
+    shift
+    for arg in "$@"; do
+        case $arg in
+            "$name"=*) value=${arg#"$name"=} ;;
+        esac
+    done
+    echo "$value"
 }
 
 # One of the project's own openroad scripts, with the flow's environment
@@ -92,12 +115,25 @@ case $stage in
         ;;
     views)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
-        export UHURU_VIEWS_DIR=${UHURU_VIEWS_DIR:-$project_dir/build/views}
-        run_tcl "$flow_dir/views.tcl" 6_uhuru_views "$@"
+        export UHURU_VIEWS_DIR=$(views_dir)
+        run_tcl "$flow_dir/views.tcl" "6_uhuru_views_$(make_arg CORNERS "$@")" "$@"
+        ;;
+    views_check)
+        # Read-back of the views at one corner; the log must end in a pass
+        export UHURU_VIEWS_DIR=$(views_dir)
+        log=6_uhuru_views_check_$(make_arg CORNERS "$@")
+        log_dir=$(make_arg LOG_DIR "$@")
+        log_dir=${log_dir:-$WORK_HOME/logs/asap7/uhuru_sync/$FLOW_VARIANT}
+        run_tcl "$project_dir/scripts/views_check.tcl" "$log" "$@"
+        grep -q "^views_check: pass" "$log_dir/$log.log"
         ;;
     clock_branches)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$project_dir/scripts/clock_branches.tcl" uhuru_clock_branches "$@"
+        ;;
+    ready_paths)
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        run_tcl "$project_dir/scripts/ready_paths.tcl" uhuru_ready_paths "$@"
         ;;
     port_hold)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
