@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, views_check, eco, port_hold, clock_branches, ready_paths,
+#          views, views_check, eco, port_hold, ready_paths,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -126,10 +126,6 @@ case $stage in
         log_dir=${log_dir:-$WORK_HOME/logs/asap7/uhuru_sync/$FLOW_VARIANT}
         run_tcl "$project_dir/scripts/views_check.tcl" "$log" "$@"
         grep -q "^views_check: pass" "$log_dir/$log.log"
-        ;;
-    clock_branches)
-        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
-        run_tcl "$project_dir/scripts/clock_branches.tcl" uhuru_clock_branches "$@"
         ;;
     ready_paths)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc

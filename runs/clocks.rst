@@ -9,9 +9,10 @@ Clock tree by branch
 ----------
 
 Sign-off run ``full2`` gave a ``core_clk`` skew of 71.9 ps at SS on the second routed pass.
-``scripts/clock_branches.tcl`` (``flow/run.sh clock_branches``) groups every clock pin by the
-root net of its branch and reports the late arrival at SS on sign-off's extraction
-(``runs/clocks/second_pass_branches_slow.rpt``).
+``scripts/clock_report.tcl`` groups the clock pins by the clock gate that drives them and
+reports the late arrival at SS (``runs/second_pass/clocks_slow.rpt``, flow extraction). The
+same grouping on sign-off's own extraction, read from its ``final.odb`` and ``SS.spef``, gave
+the figures below to 0.1 ps; the useful-skew registers are listed there on their own.
 
 ::
 
