@@ -10,24 +10,19 @@ Clock tree by branch
 
 Sign-off run ``full2`` gave a ``core_clk`` skew of 71.9 ps at SS on the second routed pass.
 ``scripts/clock_report.tcl`` groups the clock pins by the clock gate that drives them and
-reports the late arrival at SS (``runs/second_pass/clocks_slow.rpt``, flow extraction). The
-same grouping on sign-off's own extraction, read from its ``final.odb`` and ``SS.spef``, gave
-the figures below to 0.1 ps; the useful-skew registers are listed there on their own.
+reports the late arrival at SS (``runs/second_pass/clocks_slow.rpt``, flow extraction of the
+routed block).
 
 ::
 
-    core_clk: 10277 register pins, mean 359.9, min 327.4, max 396.0
-    branch                               pins      min     mean      max   spread mean-all
-    leaf_u_buf/set_clk[1] (SRAM)            4    312.1    320.7    333.6     21.5    -39.2
-    leaf_u_buf/set_clk[0] (SRAM)            4    310.1    326.8    350.7     40.6    -33.1
-    u_angle[0]/lane_clk                   622    327.4    340.6    351.0     23.6    -19.3
-    u_acc[0]/acc_clk                      652    335.9    342.6    350.5     14.6    -17.3
-    ...
-    u_acc[1]/acc_clk                      652    364.6    369.5    374.1      9.5     +9.6
-    core_clk_regs                        3682    352.4    369.7    383.5     31.1     +9.8
-    useful_skew_1_net31041                  1    395.8    395.8    395.8      0.0    +35.9
-
-    axi_clk: 104 register pins, mean 342.2, min 338.1, max 346.4
+    clock    group                              sinks      min      max     mean   spread
+    core_clk u_angle\[0\]/u_clock_gate/u_icg      622    327.4    351.0    340.6     23.6
+    core_clk u_acc\[0\]/u_clock_gate/u_icg        652    335.9    350.5    342.6     14.6
+    core_clk u_acc\[1\]/u_clock_gate/u_icg        652    364.6    374.1    369.5      9.5
+    core_clk u_buf/g_set_clock\[0\].u_clock_gate    4    312.1    333.6    320.7     21.5
+    core_clk u_solve/u_clock_gate/u_icg           777    353.0    396.0    357.1     43.0
+    core_clk ungated                             3682    352.4    383.5    369.7     31.1
+    core_clk all_sinks                          10285    310.1    396.0    359.9     85.9
 
 2. Findings
 -----------
@@ -39,17 +34,15 @@ The 68.6 ps between the earliest and latest register has three parts.
   lanes come out 10 to 19 ps early, and two of the four accumulators are 17 and 11 ps early
   while the other two are 8 and 10 ps late. CTS balanced the branches on its estimate, which
   puts the M5 clock wires at 0.172 fF/um against 0.091 fF/um extracted
-  (``runs/hold_ports/rc_fit.txt``). The branches with long trunks to their gates gain the
-  most on the extraction.
-* The ungated register tree. ``core_clk_regs`` holds 3,682 pins with 31.1 ps between its
-  earliest and latest leaf. Most of it is the difference between leaf depths of the top-level
-  fan-out.
-* Useful skew. Nine ``u_solve`` registers are delayed on purpose, by up to 36.1 ps over the
-  mean (``flow/useful_skew.tcl``). They set the maximum.
+  (``runs/hold_ports/rc_fit.txt``). Which branches lose most to that error was not measured.
+* The ungated register tree holds 3,682 pins with 31.1 ps between its earliest and latest
+  leaf. It was not broken down further.
+* Useful skew. Nine ``u_solve`` registers are delayed on purpose (``flow/useful_skew.tcl``).
+  They set the maximum of 396.0 ps, 36.1 ps over the mean, and the ``u_solve`` spread of
+  43.0 ps.
 
 The SRAM clock pins sit on the buffer sets' gated branches and arrive 33 to 39 ps before the
-register mean. Their capture flops are on the same gated branches, so the read paths see
-little of it. ``axi_clk`` has a spread of 8.3 ps and its mean is 17.7 ps before ``core_clk``'s
+register mean. ``axi_clk`` has a spread of 8.3 ps and its mean is 17.7 ps before ``core_clk``'s
 (``runs/second_pass/clocks_slow.rpt``).
 
 3. What changed
