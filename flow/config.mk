@@ -68,6 +68,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl

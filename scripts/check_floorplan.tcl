@@ -90,6 +90,7 @@ foreach inst $cells {
     dict set filled $key [expr {([dict exists $filled $key] ? [dict get $filled $key] : 0.0) + double([$box getDX]) * [$box getDY]}]
 }
 set worst 0.0
+set worst_at {0 0}
 dict for {key area} $filled {
     lassign $key i j
     set x0 [expr {[$core xMin] + $i * $window}]
@@ -105,11 +106,13 @@ dict for {key area} $filled {
             set free [expr {$free - double($dx) * $dy}]
         }
     }
-    if {$free >= 0.25 * $window * $window} {
-        set worst [expr {max($worst, $area / $free)}]
+    if {$free >= 0.25 * $window * $window && $area / $free > $worst} {
+        set worst [expr {$area / $free}]
+        set worst_at [list [um $x0] [um $y0]]
     }
 }
-verdict [expr {$worst <= 0.60}] [format "densest 20 um window %.1f%% of its free area (limit 60%%)" [expr {100 * $worst}]]
+verdict [expr {$worst <= 0.60}] [format "densest 20 um window %.1f%% of its free area at (%.1f, %.1f) um (limit 60%%)" \
+    [expr {100 * $worst}] {*}$worst_at]
 
 # Density by floorplan region: cell area (by centre) over the region's free area
 set sram_x0 [$core xMax]
