@@ -60,4 +60,6 @@ candidates for the next pass, in order:
 4. Third pass
 -------------
 
-See ``runs/third_pass.rst``.
+``core_clk`` skew 54.0 ps at SS in sign-off (71.9 ps before), with no useful skew on this
+pass; all sinks span 314.9 to 373.2 ps (``runs/third_pass/clocks_slow.rpt``). The tree's
+settings did not change, so the gated branches' spread remains.

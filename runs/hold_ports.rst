@@ -95,4 +95,8 @@ margin does not hold.
 4. Result
 ---------
 
-Third routed pass: see ``runs/third_pass.rst``.
+Third routed pass (clean clone of ``3a9ce2b``, ``runs/third_pass.rst``): hold passes at every
+corner in both modes, worst +26.8 ps at SS and +6.8 ps at FF. The worst input-port path is
+now ``rst_n`` at +72.3 ps at SS on sign-off's extraction, and ``scan_in[4]`` is no longer
+among the worst (``runs/hold_ports/third_pass_final.rpt``). The 40 ps margin buys more than
+the gap needs on most ports; the hold buffers it adds were not counted separately.

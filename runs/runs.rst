@@ -28,6 +28,10 @@ second clock tree     bb083df    cts         +7.8 (flow)   --         +15 flow  
 second global route   bb083df    grt         -25.4 (flow)  -71.7      +15 flow  0      --          ``second_pass.rst``
 useful skew           f1dcda3    grt         +6.2 (flow)   0          +15 flow  0      --          ``second_pass.rst``
 second routed pass    f1dcda3    route       +13.3         0          -10.5 SS  0      18,797      ``second_pass.rst``
+third placement       3a9ce2b    placement   +7.9          --         --        --     17,914      ``third_pass.rst``
+third clock tree      3a9ce2b    cts         +10.4 (flow)  --         +15 flow  --     --          ``third_pass.rst``
+third global route    3a9ce2b    grt         +10.2 (flow)  0          +15 flow  0      --          ``third_pass.rst``
+third routed pass     3a9ce2b    route       +12.5         0          +6.8 FF   0      18,822      ``third_pass.rst``
 ====================  =========  ==========  ============  =========  ========  =====  ==========  ==========================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC
