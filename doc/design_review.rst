@@ -146,7 +146,8 @@ is about three times the 50,000-cell estimate (README).
      - ``TAG_EN`` parameter; only lane 0 of each unit has the tag pipeline (change after
        freeze, for this finding)
      - bench (10 runs), ``equiv`` and ``rtl`` of the third routed pass
-     - open
+       (``runs/third_pass.rst``)
+     - passed
    * - C-2
      - ``rtl`` rests 417 of 31,124 compare points on random cycles, since synthesis renames the
        angle lanes' ``shift_q`` and ``z_q`` array bits and merges constant ones
@@ -154,14 +155,15 @@ is about three times the 50,000-cell estimate (README).
      - Stage registers are plain vectors, one block a stage; z is stored without its constant
        bits. Synthesis still merges equal and inverse z bits, so ``[[retimed]]`` keeps
        ``z_q`` only
-     - ``rtl`` of the third routed pass
-     - open
+     - ``rtl`` of the third routed pass: 7 of 7 items, 5 of 32,240 compare points on random
+       cycles (``u_track`` ``out_phi`` bits)
+     - passed
    * - C-3
      - CI took 47 min 30 s against an aim of 20 min
      - low
      - CI places without the timing and routability passes of global placement (variant
        ``ci``), and runs the function checks beside the flow at pinned counts
-     - ``.ci/run`` on a clean clone with an empty HOME
+     - ``make ci-placed`` on a clean clone: 1,829 s beside a sign-off run; not timed idle
      - open
    * - C-4
      - ``m_axis_tready`` and ``m_fit_tready`` reach the output FIFOs' pop logic before a
@@ -170,8 +172,9 @@ is about three times the 50,000-cell estimate (README).
      - Kept. ``doc/interface.rst`` and ``doc/integration.rst`` state that both are
        combinational into the block within the 520 ps budget and reach no output port
        combinationally
-     - ``scripts`` query on the second pass: no path to an output; sign-off ``slack``
-     - open
+     - ``scripts/ready_paths.tcl`` on the third pass: no path to an output, worst setup
+       +29.6 ps at SS; sign-off ``slack`` passes
+     - passed
 
 2. Notes carried into the design
 ================================

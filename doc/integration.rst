@@ -26,10 +26,11 @@ block's 3% does not include.
 ``core_clk`` and ``axi_clk`` must come from one source with aligned rising edges, since paths
 between them are timed in one ``core_clk`` cycle. The SoC's clock tree must deliver both to
 the block's ports with the same latency. Inside the block, the mean insertion delay from
-the clock ports to the registers is 341.6 ps at SS, 256.5 ps at TT and 208.3 ps at FF for
-``core_clk`` on the first routed pass (``runs/routing.rst``). ``rst_n`` is synchronous to ``core_clk`` and must
+the clock ports to the registers is 326.0 ps at SS, 244.1 ps at TT and 197.7 ps at FF for
+``core_clk``, and 321.7 ps, 237.8 ps and 187.8 ps for ``axi_clk``, on the third routed pass
+(sign-off figures ``clock_arrival_*``, ``runs/signoff.csv``). That pass is not signed off. ``rst_n`` is synchronous to ``core_clk`` and must
 arrive within the 400 ps budget of ``doc/specification.rst`` section 8. It must be held low for
-at least 4 ``axi_clk`` cycles.
+at least 4 ``axi_clk`` cycles (8 ``core_clk`` cycles, ``doc/specification.rst`` section 7).
 
 3. Neighbours
 =============
@@ -45,5 +46,7 @@ edge and has 900 ps outside the block in each direction against ``axi_clk``.
 =======
 
 The scan chains are entered on ``scan_in[7:0]`` and leave on ``scan_out[7:0]`` with
-``scan_en`` high, at up to 100 MHz. The chains are inverting, since the kit's scan flop has
+``scan_en`` high, at up to 100 MHz. The eight chains hold 1,297 or 1,298 flops each
+(10,380 in all), and chain 3 crosses between the ``axi_clk`` and ``core_clk`` trees
+through one lockup latch. The chains are inverting, since the kit's scan flop has
 only an inverted output. ``scan_en`` must be low in functional mode.
