@@ -62,3 +62,16 @@ A two-column file in place of ``VDD.voltage.csv``:
 
     python3 scripts/drop_map.py /tmp/bad.csv build/signoff/full2/ir/VSS.voltage.csv 0.7 /tmp/x.png
     drop_map: unexpected header in /tmp/bad.csv: ['a', 'b']                (exit 2)
+
+``scripts/ready_paths.tcl``
+---------------------------
+
+Not yet seen to fail. Its failing case is a path from ``m_axis_tready`` or ``m_fit_tready``
+to an output port, and no database of the project has one; a bad input for it has not been
+built. Until it is, its pass on the third pass (``runs/third_pass/ready_paths.rpt``) counts
+as a report, not as a check.
+
+``scripts/check_m7_lef.py`` and ``scripts/views_check.tcl``
+-----------------------------------------------------------
+
+Both were seen to fail on broken inputs (``runs/views.rst``).
