@@ -78,24 +78,43 @@ route: flow
 eco: route
 	NUM_CORES=12 $(FLOW) eco
 
-# The project's own measurements on the routed block, into build/measure
+# The project's own measurements on the routed block, into build/measure.
+# Every measurement runs; each miss is named in build/measure/failed and the
+# target fails at the end, so that one miss does not hide the others.
+MEASURE := build/measure
 measure: route
-	mkdir -p build/measure
-	UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb $(FLOW) check | tee build/measure/check_final.log
-	grep -q "check_floorplan: 0 failed" build/measure/check_final.log
+	mkdir -p $(MEASURE)
+	rm -f $(MEASURE)/failed
+	UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb $(FLOW) check | tee $(MEASURE)/check_final.log \
+		|| echo check_floorplan >> $(MEASURE)/failed
+	grep -q "check_floorplan: 0 failed" $(MEASURE)/check_final.log \
+		|| echo check_floorplan_verdict >> $(MEASURE)/failed
 	python3 scripts/check_m7_tracks.py $(FINAL)/6_final.def $$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-		| tee build/measure/m7_tracks.log
+		| tee $(MEASURE)/m7_tracks.log || echo m7_tracks >> $(MEASURE)/failed
 	for corner in slow fast; do \
 		UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb UHURU_SPEF=$(CURDIR)/$(FINAL)/6_final.spef \
-		UHURU_OUT=$(CURDIR)/build/measure/clocks_$$corner.rpt NUM_CORES=4 \
-		$(FLOW) clocks CORNERS=$$corner || exit 1; \
+		UHURU_OUT=$(CURDIR)/$(MEASURE)/clocks_$$corner.rpt NUM_CORES=4 \
+		$(FLOW) clocks CORNERS=$$corner || echo clocks_$$corner >> $(MEASURE)/failed; \
 	done
-	bash scripts/scan_flush.sh $(FINAL)/6_final.v | tee build/measure/scan_flush.log
-	bash scripts/reset_x.sh $(RESULTS)/1_2_yosys.v | tee build/measure/reset_x_synth.log
-	bash scripts/reset_x.sh $(FINAL)/6_final.v | tee build/measure/reset_x_final.log
+	bash scripts/scan_flush.sh $(FINAL)/6_final.v | tee $(MEASURE)/scan_flush.log \
+		|| echo scan_flush >> $(MEASURE)/failed
+	bash scripts/reset_x.sh $(RESULTS)/1_2_yosys.v | tee $(MEASURE)/reset_x_synth.log \
+		|| echo reset_x_synth >> $(MEASURE)/failed
+	bash scripts/reset_x.sh $(FINAL)/6_final.v | tee $(MEASURE)/reset_x_final.log \
+		|| echo reset_x_final >> $(MEASURE)/failed
+	UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb UHURU_SPEF=$(CURDIR)/$(FINAL)/6_final.spef \
+		UHURU_OUT=$(CURDIR)/$(MEASURE)/ready_paths.rpt NUM_CORES=4 \
+		$(FLOW) ready_paths CORNERS=slow || echo ready_paths >> $(MEASURE)/failed
+	@if [ -s $(MEASURE)/failed ]; then echo "measure: failed: $$(tr '\n' ' ' < $(MEASURE)/failed)"; exit 1; fi
+	@echo "measure: pass"
 
-signoff: route measure
-	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS)
+# Sign-off runs whether or not a measurement missed; the target fails if
+# either did.
+signoff: route
+	status=0; \
+	$(MAKE) measure || status=1; \
+	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS) || status=1; \
+	exit $$status
 
 # Hand-off views into build/views: LEF abstract with every reserved M7 track
 # open, Liberty at SS and FF (one session each), final netlist, GDS, SPEF and

@@ -35,8 +35,11 @@ num_cores=${NUM_CORES:-8}
 # RTL's clock gates are never resized.
 dont_use="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL"
 
+# ORFS's make runs serially: its rules for a stage's side products (the .sdc
+# beside each .odb) hold only in order, so a parallel make from a caller's
+# MAKEFLAGS (make -j 2 test) is cleared here.
 orfs() {
-    make -C "$FLOW_HOME" \
+    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$FLOW_HOME" \
         DESIGN_CONFIG="$flow_dir/config.mk" \
         WORK_HOME="$WORK_HOME" \
         FLOW_VARIANT="$FLOW_VARIANT" \
