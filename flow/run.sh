@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, views_check, eco, port_hold, ready_paths,
+#          views, views_check, eco, port_hold, ready_paths, hold_trace,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -133,6 +133,9 @@ case $stage in
     ready_paths)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$project_dir/scripts/ready_paths.tcl" uhuru_ready_paths "$@"
+        ;;
+    hold_trace)
+        run_tcl "$project_dir/scripts/trace_hold_buffers.tcl" uhuru_hold_trace "$@"
         ;;
     port_hold)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc

@@ -6,7 +6,11 @@
 # Chain k runs from scan_in[k] to scan_out[k]. The core_clk flops are cut
 # into vertical stripes of equal count, west to east; each chain goes south
 # through the west half of its stripe and back north through the east half,
-# since both scan ports sit on the north edge. The axi_clk flops form one
+# since both scan ports sit on the north edge. Within a half, the flops of
+# one clock gate (or of the ungated tree) are stitched in one run: a shift
+# path between two gated branches sees their insertion difference, and
+# mixing them made 2,118 of the block's 4,810 hold buffers
+# (runs/scan_hold.rst). The axi_clk flops form one
 # segment at the end of the chain whose stripe holds their centroid, behind a
 # DLLx1 lockup latch on the last core_clk flop's clock. Chain lengths, axi_clk
 # flops included, differ by one flop at most. SDFH has only QN, so every
@@ -45,6 +49,62 @@ proc clock_port {iterm} {
         }
     }
     return ""
+}
+
+# Clock gate behind a clock pin (through buffers and inverters), or the
+# clock port's name for the ungated tree
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        switch -glob -- [[$driver getMaster] getName] {
+            ICG*    { return [$driver getName] }
+            BUF*    -
+            INV*    -
+            CKINV*  { set net [[$driver findITerm A] getNet] }
+            default { return "" }
+        }
+    }
+    return ""
+}
+
+# Serpentine order by clock gate: the gates' groups in order of their
+# centroids along the half's direction, each group snaked on its own,
+# starting alternately from the half's start and from the other end so
+# that one group ends near where the next begins
+proc snake_by_gate {items start band} {
+    set groups [dict create]
+    foreach item $items {
+        dict lappend groups [clock_gate [[lindex $item 0] findITerm CLK]] $item
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set y 0
+        foreach item $members {
+            set y [expr {$y + [lindex $item 2]}]
+        }
+        set y [expr {$y / [llength $members]}]
+        lappend keyed [list [expr {$start eq "north" ? -$y : $y}] $members]
+    }
+    set ordered {}
+    set direction $start
+    set other [expr {$start eq "north" ? "south" : "north"}]
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend ordered {*}[snake [lindex $entry 1] $direction $band]
+        set direction [expr {$direction eq $start ? $other : $start}]
+    }
+    return $ordered
 }
 
 # Net on an output pin, created if the pin is open
@@ -162,8 +222,8 @@ for {set k 0} {$k < $chains} {incr k} {
 
     # Down the west half, up the east half
     set half  [expr {[llength $stripe] / 2}]
-    set order [concat [snake [lrange $stripe 0 [expr {$half - 1}]] north $band] \
-        [snake [lrange $stripe $half end] south $band]]
+    set order [concat [snake_by_gate [lrange $stripe 0 [expr {$half - 1}]] north $band] \
+        [snake_by_gate [lrange $stripe $half end] south $band]]
 
     # Source: the scan_in port's net, or its input buffer's output
     set source [[$block findBTerm "scan_in\[$k\]"] getNet]
