@@ -429,6 +429,40 @@ Core                       270.432 x 168.480 um, origin (2.160, 2.160)
 Utilisation when frozen    51.8% (cells, taps and macros)
 =========================  ======================================
 
+The floorplan's main sizes follow from the outline, the SRAM footprint (16.720 x 42.000 um,
+``fakeram_256x64.lef``) and the rules above, as the table below derives them.
+
+==============================  =================================  =====================
+Size                            Derivation                         Value
+==============================  =================================  =====================
+SRAM pair width                 2 x 16.720 + 12 um channel         45.44 um
+SRAM row (two pairs)            2 x 45.44                          90.88 um
+East strip                      east of the SRAM rows              8.0 um
+Band between the rows           168.48 - 2 x 42.0                  84.48 um
+West part                       270.432 - 90.88 - 8.0              171.55 um
+M7 reservation pitch            3 x 0.064 um track pitch           0.192 um
+Die width in M7 groups          274.752 / 0.192                    1,431
+Bump columns                    25 um apart, VDD and VSS           50 um per rail
+==============================  =================================  =====================
+
+The margins held in the flow and in sign-off are given in the table below.
+
+==============================  =================================  =====================
+Margin                          Where                              Value
+==============================  =================================  =====================
+Setup uncertainty               SDC, every clock                   30 ps
+Hold uncertainty                SDC, every clock                   8 ps
+On-chip variation               SDC, cells and nets                +-5% (SRAMs +-10%)
+Setup margin in repair          flow (``SETUP_SLACK_MARGIN``)      10 ps
+Hold margin in repair           flow (``HOLD_SLACK_MARGIN``)       15 ps
+Input hold, flow mode only      SDC, every input but ``scan_en``   40 ps
+Utilisation at freeze           outline                            52%
+Density                         any 20 um window, any region       at most 60%
+Latency                         72-cycle budget, 67 in the RTL     5 cycles
+Sustained period                584-cycle goal, 569 measured       15 cycles
+Static IR drop                  per rail                           at most 3%
+==============================  =================================  =====================
+
 Signals route on M1 to M7. Every third M7 track, counted from the die's west edge, is kept free
 over the whole block for the radio sample buses of the SoC, so the die width is a multiple of
 0.192 um and the block is placed unmirrored at an x that is a multiple of 0.192 um. The power

@@ -70,20 +70,19 @@ tree stage (``runs/scan_hold/after_all.txt``, ``check_cts_*.log``)::
 
 The figures before and after, both on ``4_cts.odb``, are given in the table below.
 
-=========================================  ==========  ==========
-Figure                                     ``23c9c3d``  ``7bb46f2``
-=========================================  ==========  ==========
-Shift links between clock gates            1,156       25
-Hold endpoints found at the clock tree     3,087       2,302
-Hold buffers inserted at the clock tree    3,762       2,656
-Hold buffers in the block                  4,810       2,998
-Sinks on SI, driver under another gate     2,118       87
-Sinks on SI, driver under the same gate    1,232       1,424
-Hold buffers driven from input ports       908         921
-Hold buffers in the window at (182.2,      165         78
-102.2) um
-Densest 20 um window                       60.1%       58.3%
-=========================================  ==========  ==========
+=========================================  ============  ============
+Figure                                     ``23c9c3d``   ``7bb46f2``
+=========================================  ============  ============
+Shift links between clock gates            1,156         25
+Hold endpoints found at the clock tree     3,087         2,302
+Hold buffers inserted at the clock tree    3,762         2,656
+Hold buffers in the block                  4,810         2,998
+Sinks on SI, driver under another gate     2,118         87
+Sinks on SI, driver under the same gate    1,232         1,424
+Hold buffers driven from input ports       908           921
+Hold buffers in the densest window         165           78
+Densest 20 um window                       60.1%         58.3%
+=========================================  ============  ============
 
 The same-gate shift links still take 1,424 sinks' worth of buffers, since a direct QN to SI
 link is shorter than the 15 ps hold margin plus the hold uncertainty at FF. The 908 to 921
