@@ -8,7 +8,7 @@ Uhuru-SYNC integration notes
 
 The SoC holds three copies of ``uhuru_sync``, one per radio. This datasheet gives what the
 top needs to place, supply, clock, time and test each copy. Figures marked with a run come
-from the signed-off database named in section 9.
+from the routed database named with each figure.
 
 1. Block summary
 ================
@@ -24,8 +24,8 @@ Macros                         8 ``fakeram_256x64``, inside the block
 Signal layers used             M1 to M7
 Supply pins                    VDD and VSS straps on M9
 Clocks                         ``core_clk`` 1.0 GHz, ``axi_clk`` 500 MHz
-Power on the workload, TT      @POWER@
-Static IR drop, worst rail     @IR@
+Power on the workload, TT      83.3 mW (third routed pass)
+Static IR drop, worst rail     1.89% on VSS (third routed pass)
 =============================  ==================================================
 
 2. Placement
@@ -78,7 +78,7 @@ Bumps               columns 25 um apart alternating VDD and VSS (50 um per
 The static drop inside the block is computed from bumps at that pitch, with 2.5 mW for each
 SRAM while it is accessed. The block's share of the drop is 3% of the supply on each rail.
 Drops of the levels add, so the top must hold its package, bump and top-grid drop to the
-SoC's budget less 3% for each rail. The block's measured drop is below its share (@IR@), but
+SoC's budget less 3% for each rail. The block's measured drop is below its share (1.89% on VSS and 1.49% on VDD on the third routed pass), but
 the top must not count on the difference, since the share is the block's limit.
 
 4. Clocks
@@ -87,14 +87,15 @@ the top must not count on the difference, since the share is the block's limit.
 ``core_clk`` and ``axi_clk`` must come from one source with aligned rising edges, since paths
 between them are timed in one ``core_clk`` cycle. The SoC's clock tree must deliver both to
 the block's ports with the same latency. Inside the block, the mean insertion delays from the
-clock ports to the registers are given in the table below (@RUN@, sign-off figures
+clock ports to the registers are given in the table below (third routed pass, ``runs/third_pass.rst``, sign-off figures
 ``clock_arrival_*``). The top balances its own registers that talk to the block against
 these figures.
 
 ==========  ============  ============  ============
 Clock       SS            TT            FF
 ==========  ============  ============  ============
-@CLOCKS@
+``core_clk``  326.0 ps      244.1 ps      197.7 ps
+``axi_clk``   321.7 ps      237.8 ps      187.8 ps
 ==========  ============  ============  ============
 
 5. Port budgets
@@ -138,7 +139,7 @@ held low for at least 4 ``axi_clk`` cycles (8 ``core_clk`` cycles) and must arri
 =======
 
 The scan chains are entered on ``scan_in[7:0]`` and leave on ``scan_out[7:0]`` with
-``scan_en`` high, at up to 100 MHz. The eight chains hold @CHAINS@ flops each (10,380 in
+``scan_en`` high, at up to 100 MHz. The eight chains hold 1,297 or 1,298 flops each (10,380 in
 all). The ``axi_clk`` flops form one segment at the end of one chain, behind a lockup latch
 on the last ``core_clk`` flop's clock. The chains are inverting, since the kit's scan flop
 has only an inverted output. ``scan_en`` must be low in functional mode and held for the
@@ -147,11 +148,18 @@ whole shift.
 8. Power
 ========
 
-Power on the bench's workload run at TT is given in the table below (@RUN@, sign-off
+Power on the bench's workload run at TT is given in the table below (third routed pass, ``runs/third_pass.rst``, sign-off
 ``power``). The SRAM figure uses 2.5 mW for each SRAM while it is accessed; it is an
 estimate, since the SRAM model is an abstract.
 
-@POWER_TABLE@
+=====================  ==========
+Part                   Power
+=====================  ==========
+Total                  83.3 mW
+SRAMs                  29.4 mW
+Clock network          11.5 mW
+Leakage                1.4 mW
+=====================  ==========
 
 9. Views
 ========
@@ -170,4 +178,5 @@ File                       View
 ``uhuru_sync.sdc``         Constraints; ``SIGNOFF_MODE`` selects func or shift
 =========================  =============================================================
 
-@VIEWS_RUN@
+The views were last built and read back from the second routed pass (``runs/views.rst``).
+That database is not signed off.
