@@ -91,12 +91,12 @@ clock ports to the registers are given in the table below (third routed pass, ``
 ``clock_arrival_*``). The top balances its own registers that talk to the block against
 these figures.
 
-==========  ============  ============  ============
-Clock       SS            TT            FF
-==========  ============  ============  ============
-``core_clk``  326.0 ps      244.1 ps      197.7 ps
-``axi_clk``   321.7 ps      237.8 ps      187.8 ps
-==========  ============  ============  ============
+============  ==========  ==========  ==========
+Clock         SS          TT          FF
+============  ==========  ==========  ==========
+``core_clk``  326.0 ps    244.1 ps    197.7 ps
+``axi_clk``   321.7 ps    237.8 ps    187.8 ps
+============  ==========  ==========  ==========
 
 5. Port budgets
 ===============

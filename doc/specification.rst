@@ -31,20 +31,20 @@ this document is corrected.
 
 The formats below are used throughout the datapath.
 
-==================  ==============================  =============================================
-Quantity            Format                          Notes
-==================  ==============================  =============================================
-CSI sample          I and Q, 16-bit signed          One per chain per tone
-Binary angle        16-bit unsigned, modulo 2^16    2^16 units a turn
-Magnitude           17-bit unsigned                 CORDIC output, gain 1.6468
-Weight ``w``        6-bit unsigned                  min(63, magnitude >> WEIGHT_SHIFT)
-Tracker slope       20-bit signed, 2 fraction bits  Non-wrapping copy, wraps at +-2 turns
-Residual phase phi  28-bit signed, integer units    Relative to the measurement's seed line
-Line slope ``b``    27-bit signed, 10 fraction bits Range +-1 turn a tone, saturated
-Line intercept      30 bits: 4 turn, 16 integer,    Modulo 16 turns
+==================  ================================  =============================================
+Quantity            Format                            Notes
+==================  ================================  =============================================
+CSI sample          I and Q, 16-bit signed            One per chain per tone
+Binary angle        16-bit unsigned, modulo 2^16      2^16 units a turn
+Magnitude           17-bit unsigned                   CORDIC output, gain 1.6468
+Weight ``w``        6-bit unsigned                    min(63, magnitude >> WEIGHT_SHIFT)
+Tracker slope       20-bit signed, 2 fraction bits    Non-wrapping copy, wraps at +-2 turns
+Residual phase phi  28-bit signed, integer units      Relative to the measurement's seed line
+Line slope ``b``    27-bit signed, 10 fraction bits   Range +-1 turn a tone, saturated
+Line intercept      30 bits: 4 turn, 16 integer,      Modulo 16 turns
                     10 fraction
-Phasor              ``PHASOR_W``-bit signed          Scale 2^(PHASOR_W-1) - 1
-==================  ==============================  =============================================
+Phasor              ``PHASOR_W``-bit signed           Scale 2^(PHASOR_W-1) - 1
+==================  ================================  =============================================
 
 3. Normal operation
 ===================
