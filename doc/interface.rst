@@ -162,27 +162,27 @@ A settings write applies to every measurement whose first beat is accepted 8 ``c
 cycles or more after its write response. A write that lands nearer to a first beat may apply
 to that measurement or to the next one.
 
-===========  =================  ====  =======  ====================================================
-Address      Name               Type  Reset    Fields
-===========  =================  ====  =======  ====================================================
+===========  =================  ====  ==========  ====================================================
+Address      Name               Type  Reset       Fields
+===========  =================  ====  ==========  ====================================================
 0x00         ``ID``             RO    0x55530100  Block identifier
-0x04         ``CTRL``           RW    0x1      [0] enable: accept new measurements.
-                                               [1] clear_sessions: writing 1 marks every session
-                                               as holding no fit; reads 0
-0x08         ``REF_CHAIN``      RW    0        [1:0] reference chain
-0x0C         ``TRACK_SHIFT``    RW    3        [2:0] tracker shift. Written values below 2 are
-                                               stored as 2 and values above 5 as 5
-0x10         ``FADE_THRESH``    RW    4        [5:0] a tone is faded when its weight is below this
-0x14         ``WEIGHT_SHIFT``   RW    8        [3:0] weight = min(63, magnitude >> WEIGHT_SHIFT)
-0x18         ``MEAS_COUNT``     RO    0        Fits completed (records produced), modulo 2^32
-0x1C         ``OVERLEN_COUNT``  RO    0        Overlength measurements, modulo 2^32
-0x20         ``DEGEN_COUNT``    RO    0        Degenerate fits, modulo 2^32
-0x24         ``SESSION_SEL``    RW    0        [3:0] session for read-back
-0x28         ``SESSION_LO``     RO    --       A read takes a snapshot of session SESSION_SEL and
-                                               returns [0] valid, [27:1] slope (10 fraction bits)
-0x2C         ``SESSION_HI``     RO    --       [29:0] intercept of the snapshot (10 fraction bits,
-                                               16 integer bits, 4 turn bits)
-===========  =================  ====  =======  ====================================================
+0x04         ``CTRL``           RW    0x1         [0] enable: accept new measurements.
+                                                  [1] clear_sessions: writing 1 marks every session
+                                                  as holding no fit; reads 0
+0x08         ``REF_CHAIN``      RW    0           [1:0] reference chain
+0x0C         ``TRACK_SHIFT``    RW    3           [2:0] tracker shift. Written values below 2 are
+                                                  stored as 2 and values above 5 as 5
+0x10         ``FADE_THRESH``    RW    4           [5:0] a tone is faded when its weight is below this
+0x14         ``WEIGHT_SHIFT``   RW    8           [3:0] weight = min(63, magnitude >> WEIGHT_SHIFT)
+0x18         ``MEAS_COUNT``     RO    0           Fits completed (records produced), modulo 2^32
+0x1C         ``OVERLEN_COUNT``  RO    0           Overlength measurements, modulo 2^32
+0x20         ``DEGEN_COUNT``    RO    0           Degenerate fits, modulo 2^32
+0x24         ``SESSION_SEL``    RW    0           [3:0] session for read-back
+0x28         ``SESSION_LO``     RO    --          A read takes a snapshot of session SESSION_SEL and
+                                                  returns [0] valid, [27:1] slope (10 fraction bits)
+0x2C         ``SESSION_HI``     RO    --          [29:0] intercept of the snapshot (10 fraction bits,
+                                                  16 integer bits, 4 turn bits)
+===========  =================  ====  ==========  ====================================================
 
 ``SESSION_HI`` read before any ``SESSION_LO`` read returns an undefined value, since the
 snapshot register is not reset.

@@ -66,15 +66,15 @@ Global route overflow                  --                   0
 
 Insertion at each corner, from ``runs/clock_tree/clocks_cts_*.rpt``:
 
-=========================  ==========  ==========  ==========  ==========
-Group                      SS mean     SS spread   FF mean     FF spread
-=========================  ==========  ==========  ==========  ==========
-``core_clk``, all sinks    416.4       63.4        251.5       56.7
-``core_clk``, ungated      414.9       38.7        251.3       32.3
+=========================  ============  ==========  ============  ==========
+Group                      SS mean       SS spread   FF mean       FF spread
+=========================  ============  ==========  ============  ==========
+``core_clk``, all sinks    416.4         63.4        251.5         56.7
+``core_clk``, ungated      414.9         38.7        251.3         32.3
 SRAMs (set A, set B)       407.3, 405.8  28.1, 27.6  272.5, 270.7  27.7, 27.1
-Clock-gate CLK pins        256.4       66.7        159.2       39.0
-``axi_clk``                428.0       4.6         248.6       3.6
-=========================  ==========  ==========  ==========  ==========
+Clock-gate CLK pins        256.4         66.7        159.2         39.0
+``axi_clk``                428.0         4.6         248.6         3.6
+=========================  ============  ==========  ============  ==========
 
 The tree builder put the 15 clock gates on a tree of their own and 3,682 ungated registers on
 another, and built a branch below each gate (4 to 779 sinks). The gates are clocked about
