@@ -109,11 +109,12 @@ measure: route
 	@echo "measure: pass"
 
 # Sign-off runs whether or not a measurement missed; the target fails if
-# either did.
+# either did. The run records its figures into runs/signoff.csv, which is
+# committed with the README's figures.
 signoff: route
 	status=0; \
 	$(MAKE) measure || status=1; \
-	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS) --record || status=1; \
 	exit $$status
 
 # Hand-off views into build/views: LEF abstract with every reserved M7 track
