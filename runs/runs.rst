@@ -32,6 +32,9 @@ third placement       3a9ce2b    placement   +7.9          --         --        
 third clock tree      3a9ce2b    cts         +10.4 (flow)  --         +15 flow  --      --          ``third_pass.rst``
 third global route    3a9ce2b    grt         +10.2 (flow)  0          +15 flow  0       --          ``third_pass.rst``
 third routed pass     3a9ce2b    route       +12.5         0          +6.8 FF   0       18,822      ``third_pass.rst``
+fourth placement      7bb46f2    placement   +10.2         --         --        --      17,922      ``fourth_pass.rst``
+fourth clock tree     7bb46f2    cts         +10.2 (flow)  --         +15 flow  --      --          ``scan_hold.rst``
+fourth global route   7bb46f2    grt         +6.6 (flow)   0          +15 flow  0       --          ``fourth_pass.rst``
 ====================  =========  ==========  ============  =========  ========  ======  ==========  ==========================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC
