@@ -8,7 +8,8 @@ Uhuru-SYNC integration notes
 
 The SoC holds three copies of ``uhuru_sync``, one per radio. This datasheet gives what the
 top needs to place, supply, clock, time and test each copy. Figures marked with a run come
-from the routed database named with each figure.
+from the signed-off fourth routed pass (``runs/fourth_pass.rst``, sign-off run of ``make signoff``
+on a clean checkout of ``7bb46f2``).
 
 1. Block summary
 ================
@@ -24,8 +25,8 @@ Macros                         8 ``fakeram_256x64``, inside the block
 Signal layers used             M1 to M7
 Supply pins                    VDD and VSS straps on M9
 Clocks                         ``core_clk`` 1.0 GHz, ``axi_clk`` 500 MHz
-Power on the workload, TT      83.3 mW (third routed pass)
-Static IR drop, worst rail     1.89% on VSS (third routed pass)
+Power on the workload, TT      83.2 mW
+Static IR drop, worst rail     1.91% (13.3 mV)
 =============================  ==================================================
 
 2. Placement
@@ -78,7 +79,7 @@ Bumps               columns 25 um apart alternating VDD and VSS (50 um per
 The static drop inside the block is computed from bumps at that pitch, with 2.5 mW for each
 SRAM while it is accessed. The block's share of the drop is 3% of the supply on each rail.
 Drops of the levels add, so the top must hold its package, bump and top-grid drop to the
-SoC's budget less 3% for each rail. The block's measured drop is below its share (1.89% on VSS and 1.49% on VDD on the third routed pass), but
+SoC's budget less 3% for each rail. The block's measured drop is below its share (1.91%), but
 the top must not count on the difference, since the share is the block's limit.
 
 4. Clocks
@@ -87,15 +88,15 @@ the top must not count on the difference, since the share is the block's limit.
 ``core_clk`` and ``axi_clk`` must come from one source with aligned rising edges, since paths
 between them are timed in one ``core_clk`` cycle. The SoC's clock tree must deliver both to
 the block's ports with the same latency. Inside the block, the mean insertion delays from the
-clock ports to the registers are given in the table below (third routed pass, ``runs/third_pass.rst``, sign-off figures
+clock ports to the registers are given in the table below (fourth routed pass, sign-off figures
 ``clock_arrival_*``). The top balances its own registers that talk to the block against
 these figures.
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``core_clk``  326.0 ps    244.1 ps    197.7 ps
-``axi_clk``   321.7 ps    237.8 ps    187.8 ps
+``core_clk``  329.2 ps    246.5 ps    199.7 ps
+``axi_clk``   323.4 ps    239.0 ps    188.7 ps
 ============  ==========  ==========  ==========
 
 5. Port budgets
@@ -148,14 +149,14 @@ whole shift.
 8. Power
 ========
 
-Power on the bench's workload run at TT is given in the table below (third routed pass, ``runs/third_pass.rst``, sign-off
+Power on the bench's workload run at TT is given in the table below (fourth routed pass, sign-off
 ``power``). The SRAM figure uses 2.5 mW for each SRAM while it is accessed; it is an
 estimate, since the SRAM model is an abstract.
 
 =====================  ==========
 Part                   Power
 =====================  ==========
-Total                  83.3 mW
+Total                  83.2 mW
 SRAMs                  29.4 mW
 Clock network          11.5 mW
 Leakage                1.4 mW
@@ -178,5 +179,7 @@ File                       View
 ``uhuru_sync.sdc``         Constraints; ``SIGNOFF_MODE`` selects func or shift
 =========================  =============================================================
 
-The views were last built and read back from the second routed pass (``runs/views.rst``).
-That database is not signed off.
+They were built from the fourth routed pass and read back on a top with one instance at SS
+and FF (``runs/views.rst`` section 9). The flow extracts one parasitic corner, so there is one
+SPEF. The SDC is one file for both modes: ``SIGNOFF_MODE`` set to func or shift selects the
+mode, and ``UHURU_VIEWS`` leaves out the input driver, as for the Liberty models.

@@ -63,3 +63,19 @@ candidates for the next pass, in order:
 ``core_clk`` skew 54.0 ps at SS in sign-off (71.9 ps before), with no useful skew on this
 pass; all sinks span 314.9 to 373.2 ps (``runs/third_pass/clocks_slow.rpt``). The tree's
 settings did not change, so the gated branches' spread remains.
+
+5. Fourth pass
+--------------
+
+The tree's settings did not change. Sign-off gave a ``core_clk`` skew of 57.2 ps at SS
+(``runs/fourth_pass.rst``). By branch at SS (``runs/fourth_pass/clocks_slow.rpt``, flow
+extraction), the means of the register branches behind clock gates lie between 338.1 ps
+(``u_solve``) and 372.1 ps (``g_corr[2]``) against an all-sink mean of 352.6 ps, a spread of
+34 ps. The two buffer-set branches, which hold the SRAM clock pins, are at 324.6 ps and
+331.3 ps.
+The ungated tree spans 315.2 to 373.7 ps (58.6 ps). ``axi_clk``'s mean is 9.0 ps before
+``core_clk``'s at SS and 13.3 ps at FF.
+
+The spread between gated branches also made the scan chains' hold buffers where a chain
+crossed from one branch to another. That was fixed in the stitching, not in the tree
+(``runs/scan_hold.rst``). The candidates of section 3 were not run.

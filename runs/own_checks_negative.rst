@@ -66,10 +66,21 @@ A two-column file in place of ``VDD.voltage.csv``:
 ``scripts/ready_paths.tcl``
 ---------------------------
 
-Not yet seen to fail. Its failing case is a path from ``m_axis_tready`` or ``m_fit_tready``
-to an output port, and no database of the project has one; a bad input for it has not been
-built. Until it is, its pass on the third pass (``runs/third_pass/ready_paths.rpt``) counts
-as a report, not as a check.
+Seen to fail on a bad database. Its failing case is a path from ``m_axis_tready`` or
+``m_fit_tready`` to an output port. The bad input is the fourth pass's ``6_final.odb`` with the
+port ``m_axis_tvalid`` cut from its driver and driven by a new ``BUFx2_ASAP7_75t_L`` from
+``m_axis_tready``'s net (odb edits: ``dbNet_create``, ``dbBTerm disconnect`` and ``connect``,
+``dbInst_create``, then ``write_db``)::
+
+    UHURU_ODB=/var/cache/bad_ready/bad_ready.odb UHURU_OUT=.../ready_paths_bad.rpt \
+        flow/run.sh ready_paths CORNERS=slow
+    m_axis_tready  paths to outputs 1, endpoints 270, worst setup -105.2 ps at m_axis_tvalid
+    m_fit_tready   paths to outputs 0, endpoints 130, worst setup 164.9 ps at u_out/...
+    [ERROR FLW-0974] a ready input reaches an output port; see .../ready_paths_bad.rpt
+    (flow/run.sh exit 2)
+
+``scripts/trace_hold_buffers.tcl`` is a diagnostic, not a check. It stops with FLW-0975 when
+the database holds no hold buffer; that case was not run.
 
 ``scripts/check_m7_lef.py`` and ``scripts/views_check.tcl``
 -----------------------------------------------------------

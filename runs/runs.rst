@@ -35,6 +35,7 @@ third routed pass     3a9ce2b    route       +12.5         0          +6.8 FF   
 fourth placement      7bb46f2    placement   +10.2         --         --        --      17,922      ``fourth_pass.rst``
 fourth clock tree     7bb46f2    cts         +10.2 (flow)  --         +15 flow  --      --          ``scan_hold.rst``
 fourth global route   7bb46f2    grt         +6.6 (flow)   0          +15 flow  0       --          ``fourth_pass.rst``
+fourth routed pass    7bb46f2    route       +15.5         0          +8.9 FF   0       18,713      ``fourth_pass.rst``
 ====================  =========  ==========  ============  =========  ========  ======  ==========  ==========================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC

@@ -218,7 +218,7 @@ failing step.
 8. Not run, not checked
 -----------------------
 
-* ``make views``: not run, so ``build/views`` does not exist and the four copies were not made.
+* ``make views`` was not run on the second pass. It was run on the fourth pass (section 9).
 * No top was routed over the abstract; whether a router reaches the M4 and M5 pins through
   the whole-layer obstructions is not checked.
 * The M7 check tests overlap only. That the block's own M7 metal lies inside the stripes,
@@ -226,3 +226,21 @@ failing step.
   ``scripts/check_m7_tracks.py`` on the routed DEF checks only overlap with the tracks.
 * The models were not compared with a flat timing run of the block under the same budgets.
 * The read-back times the instance at one corner a session, with ideal top clocks.
+
+9. Fourth pass
+--------------
+
+``make views`` ran on the signed-off build of the fourth pass (``runs/fourth_pass.rst``, clean
+clone of ``7bb46f2``), as ``make -o route -o flow views`` after ``make signoff`` had finished.
+It wrote every view of section 2 into ``build/views`` and passed every step
+(``runs/fourth_pass/views.log``)::
+
+    [INFO FLW-0941] Abstract: M1 to M6 whole, 1431 M7 stripes, 34 M8 and 0 M9 obstructions.
+    check_m7_lef: 456 pins, 1431 M7 OBS and 0 M7 PIN shapes, nearest clearance to a reserved wire 0.032 um, 0 shapes on reserved tracks
+    views_check: slow worst setup 0.460 ns, worst hold 0.121 ns, TNS setup 0.000 ns, hold 0.000 ns
+    views_check: fast worst setup 0.581 ns, worst hold 0.062 ns, TNS setup 0.000 ns, hold 0.000 ns
+
+The flow extracts one parasitic corner, so ``uhuru_sync.spef`` is the only SPEF; sign-off
+extracts its own. The SDC is one file whose mode is chosen by ``SIGNOFF_MODE`` (func or
+shift). No view is committed, so ``[[rebuilt]]`` lists none. The items of section 8 other
+than the first still stand.
