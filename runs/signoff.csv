@@ -2,15 +2,15 @@ name,figure,value
 uhuru_sync,bench_fit_cycles,58
 uhuru_sync,bench_latency_cycles,67
 uhuru_sync,bench_meas_cycles,569
-uhuru_sync,cell_area_um2,18822.2
+uhuru_sync,cell_area_um2,18713.4
 uhuru_sync,core_area_um2,45562.4
 uhuru_sync,die_area_um2,47477.1
 uhuru_sync,excepted_endpoints,0
 uhuru_sync,exceptions,2
-uhuru_sync,hold_slack_ns,0.006846
+uhuru_sync,hold_slack_ns,0.008882
 uhuru_sync,period_ns,1
-uhuru_sync,power_mw,83.2775
-uhuru_sync,setup_slack_ns,0.012471
+uhuru_sync,power_mw,83.2031
+uhuru_sync,setup_slack_ns,0.015541
 uhuru_sync,synth_cells,146538
 uhuru_sync,timed_endpoints,43202
-uhuru_sync,wire_length_um,644431
+uhuru_sync,wire_length_um,653547
