@@ -112,3 +112,20 @@ Every step of ``make measure`` passed (``runs/fourth_pass/``):
 
 * The post-route ECO stage. Sign-off passed without it, and ``make signoff`` does not run it.
 * ``scripts/port_hold.tcl``. Sign-off's hold passed at every input port at every corner.
+
+7. Record and release runs
+--------------------------
+
+Two more whole sign-off runs read the same build, each into a folder of its own:
+
+* ``signoff run signoff/uhuru_sync.toml -D variant=base -j 8 --record --out
+  build/signoff/record`` on checkout ``d840c61`` (00:22 to 00:46 UTC): SIGNOFF PASS, 28
+  checks, record not compared; it wrote ``runs/signoff.csv``. A first try with ``--release
+  --record`` together stopped with ``SIGNOFF ERROR: CI and releases compare figures with the
+  record; write it in a run of your own``.
+* ``signoff run signoff/uhuru_sync.toml -D variant=base -j 8 --release --out
+  build/signoff/release`` on checkout ``63ef1ac`` (00:46 to 01:11 UTC): SIGNOFF PASS, 29
+  checks (``runs/fourth_pass/release_verdicts.log``).
+
+Both checkouts differ from ``7bb46f2`` in documents, run records, ``runs/signoff.csv``, the
+emptied ``signoff/pending`` and the ``--record`` option of the Makefile's ``signoff`` target.

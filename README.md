@@ -20,7 +20,8 @@ ended in **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels an
 nothing to judge). `make views` then built and read back the hand-off views from the same
 build. The record is `runs/fourth_pass.rst`; the check lines are in
 `runs/fourth_pass/signoff_verdicts.log`. The figures below come from that run. The pending
-list `signoff/pending` is empty. The release run is given under Release.
+list `signoff/pending` is empty. `signoff run --release` on the same build also passed
+(Release, below).
 
 RTL freeze is declared at commit `b2c0662`. Two RTL changes followed it, each for a finding:
 `rtl/fit_solve.sv` keeps the binary encoding of `op_kind` (sign-off's `rtl` check,
@@ -100,6 +101,21 @@ Open:
 - Size: 149,805 placed cells, about three times the requirements' estimate (below).
 - A power-up from random flop contents rests on sign-off's `gatesim` only; the bench's reset
   run covers the reset cases of `doc/specification.rst` section 7.
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`. Its design, flow and scripts are those of `7bb46f2`,
+from which the fourth pass was built; later commits change documents, run records and
+`runs/signoff.csv` only.
+
+- `make signoff` on a clean checkout of `7bb46f2`: SIGNOFF PASS, own measurements pass
+  (`runs/fourth_pass.rst`).
+- `make views` on the same build: every view built and read back (`runs/views.rst` section 9).
+- `signoff run signoff/uhuru_sync.toml --record` on the same build, checkout `d840c61`:
+  SIGNOFF PASS; it wrote `runs/signoff.csv`, whose figures equal the `make signoff` run's.
+- `signoff run signoff/uhuru_sync.toml --release` on the same build, checkout `63ef1ac`:
+  SIGNOFF PASS with 29 checks passed and nothing open
+  (`runs/fourth_pass/release_verdicts.log`).
 
 ## Size against the estimate
 
