@@ -163,9 +163,9 @@ is about three times the 50,000-cell estimate (README).
      - low
      - CI places without the timing and routability passes of global placement (variant
        ``ci``), and runs the function checks beside the flow at pinned counts
-     - ``.ci/run`` on a clean clone of ``23c9c3d`` with an empty HOME: passed in 1,055 s
-       (17 min 35 s), with a full flow's synthesis and placement running beside it; not timed
-       on an idle machine
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 940 s (15 min 40 s) on
+       ``63ef1ac`` with the machine otherwise idle; 1,055 s on ``23c9c3d`` with a full flow's
+       synthesis and placement beside it
      - passed
    * - C-4
      - ``m_axis_tready`` and ``m_fit_tready`` reach the output FIFOs' pop logic before a

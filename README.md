@@ -57,7 +57,7 @@ run of `make signoff` on `7bb46f2`; a script name means `make measure` on the sa
 | No unknown control output after reset | held | pass on both netlists | `scripts/reset_x.sh` |
 | `axi_clk` mean insertion against `core_clk` | within 25 ps | -9.0 ps SS, -13.3 ps FF | `scripts/clock_report.tcl` |
 | `core_clk` skew, clock slew, port skew | (figures) | 57.2 ps, 42.6 ps, 32.5 ps | signoff `clocks` |
-| CI time | aim 20 min | 17 min 35 s (`.ci/run`, clean clone of `23c9c3d`, empty HOME) | review C-3 |
+| CI time | aim 20 min | 15 min 40 s (`.ci/run`, clean clone of `63ef1ac`, empty HOME, idle machine) | review C-3 |
 
 ## What is closed and what is open
 
@@ -94,8 +94,6 @@ Open:
 - The scan chains' shift links within one clock gate still need about 1,400 hold buffers.
 - The flow extracts one parasitic corner, so the views hold one SPEF. The SDC is one file
   whose mode is chosen by `SIGNOFF_MODE`.
-- CI was timed with a full flow's synthesis and placement running beside it, not on an idle
-  machine.
 - Mutant 15 in the fit-record FIFO (`reserved_q[1]` stuck at 0) survives because two
   reservations can never be outstanding (`doc/specification.rst` section 5.5).
 - Size: 149,805 placed cells, about three times the requirements' estimate (below).
