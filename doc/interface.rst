@@ -180,12 +180,14 @@ Address      Name               Type  Reset       Fields
 0x24         ``SESSION_SEL``    RW    0           [3:0] session for read-back
 0x28         ``SESSION_LO``     RO    --          A read takes a snapshot of session SESSION_SEL and
                                                   returns [0] valid, [27:1] slope (10 fraction bits)
-0x2C         ``SESSION_HI``     RO    --          [29:0] intercept of the snapshot (10 fraction bits,
+0x2C         ``SESSION_HI``     RO    0           [29:0] intercept of the snapshot (10 fraction bits,
                                                   16 integer bits, 4 turn bits)
 ===========  =================  ====  ==========  ====================================================
 
-``SESSION_HI`` read before any ``SESSION_LO`` read returns an undefined value, since the
-snapshot register is not reset.
+``SESSION_HI`` reads 0 after a reset until the first ``SESSION_LO`` read takes a snapshot
+(release 1.1, ECO 1: the snapshot register is reset with ``rst_n``). In release 1.0 the
+snapshot register had no reset, and a ``SESSION_HI`` read before any ``SESSION_LO`` read
+returned an undefined value (X in a four-state simulation).
 
 The counters count on ``core_clk``. ``MEAS_COUNT`` and ``DEGEN_COUNT`` advance when a fit
 completes and ``OVERLEN_COUNT`` when an overlength measurement is closed. A session clear

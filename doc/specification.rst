@@ -306,8 +306,7 @@ chain of ``BUFx4_ASAP7_75t_L`` is put at the ``axi_clk`` root until its mean ins
 within half a stage of a target at SS (``flow/clock_balance.tcl``). The routed ``core_clk``
 tree comes out faster than the placement estimate, and the chain's buffers do not, so the
 target is ``core_clk``'s estimated mean less the 56.3 ps that the first routed pass showed
-(``runs/eco.rst``). The post-route ECO stage can take stages off the chain again, judged on
-the extracted parasitics (``flow/eco.tcl``). The two mean insertions
+(``runs/eco.rst``). The two mean insertions
 must then lie within 25 ps of each other at SS and at FF (``scripts/clock_report.tcl``). The reset
 ``rst_n`` is synchronous, registered once in each domain, and clears control state only.
 

@@ -3,11 +3,12 @@
 # ============================================================================
 """Write the testbench's command, input and expected-output files.
 
-Usage: python3 model/gen_vectors.py [--out DIR] [--check]
+Usage: python3 model/gen_vectors.py [--out DIR | --eco1 DIR] [--check]
 
 For every run NAME the files DIR/NAME_cmd.hex, NAME_in.hex, NAME_axis.hex
-and NAME_fit.hex are written (default DIR: tb/vectors). --check compares
-with the files already there and writes nothing.
+and NAME_fit.hex are written (default DIR: tb/vectors). --eco1 DIR writes
+only the runs that ECO 1 adds (reset_regs, release 1.1) to DIR.
+--check compares with the files already there and writes nothing.
 """
 
 import argparse
@@ -145,7 +146,7 @@ def notch(start, width, chains=range(4)):
 class Run:
     """Commands, input beats and expected outputs of one testbench run."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, release="1.0"):
         self.name = name
         self.rng = random.Random(seed)
         self.block = model.Block()
@@ -155,7 +156,7 @@ class Run:
         self.fits = []
         self.cycles = 0
         self.registers = {}
-        self.snapshot = (0, 0)
+        self.snapshot = model.Snapshot(release)
         self.enable = 1
         self.last_start = None
         self.undrained = False
@@ -280,13 +281,9 @@ class Run:
             if self.undrained:
                 self.drain()
             self.take_snapshot()
-            valid, slope = self.snapshot[0] & 1, self.snapshot[0] >> 1
-            expect = valid | (slope & ((1 << 27) - 1)) << 1
-            mask = 0x0FFFFFFF if valid else 0x1
+            expect, mask = self.snapshot.session_lo()
         if addr == ADDR_SESSION_HI:
-            valid = self.snapshot[0] & 1
-            expect = self.snapshot[1]
-            mask = 0x3FFFFFFF if valid else 0
+            expect, mask = self.snapshot.session_hi()
         self.command(OP_READ, a0=addr, a1=expect, a2=mask, a3=rready_delay)
         self.cycles += CORE_CYCLES_PER_CSR + 2 * rready_delay
 
@@ -303,9 +300,7 @@ class Run:
             self.wait(8)
 
     def take_snapshot(self):
-        entry = self.block.sessions[self.registers[ADDR_SESSION_SEL]]
-        slope = entry["slope"] & ((1 << 27) - 1)
-        self.snapshot = (int(entry["valid"]) | slope << 1, entry["intercept"] & ((1 << 30) - 1))
+        self.snapshot.take(self.block.sessions[self.registers[ADDR_SESSION_SEL]])
 
     def check_settings(self):
         for addr in (ADDR_ID, ADDR_CTRL, ADDR_REF_CHAIN, ADDR_TRACK_SHIFT, ADDR_FADE_THRESH,
@@ -329,6 +324,7 @@ class Run:
         self.command(OP_RESET, a1=length, a2=phase, a3=flags)
         self.cycles += length + 8
         self.block.reset()
+        self.snapshot.reset()
         self.reset_registers()
         self.last_start = None
 
@@ -927,8 +923,62 @@ def run_reset():
     return run
 
 
+def run_reset_regs():
+    """ECO 1: every register right after a minimum-length reset in each phase, SESSION_HI included.
+
+    Release 1.1 (eco/eco1/): SESSION_HI reads 0 from a reset until the first
+    SESSION_LO read. Before each reset the block holds a state unlike the
+    reset values: fits in a session, all three counters above 0, every setting
+    and SESSION_SEL written, enable 0, and a snapshot of a fit, so a register
+    that keeps its value through the reset reads wrong.
+    """
+    run = Run("reset_regs", 111, release="1.1")
+    all_bits = 0xFFFFFFFF
+    # (rst_n low in core_clk cycles, phase): the minimum in phase 0, and in
+    # phase 1 the core_clk minimum and the axi_clk minimum (specification, section 7)
+    resets = ((RESET_MIN, 0), (RESET_MIN, 1), (RESET_MIN + 1, 1))
+    sessions = (3, 9, 14)
+    for step, ((length, phase), session) in enumerate(zip(resets, sessions), start=1):
+        run.note(step)
+        run.measurement(session, 96, 0.031 * step, 0.27 * step)
+        run.measurement(session, 530, 0.032 * step, 0.3 * step)
+        run.measurement(session, 64, 0.02, 0.1, faded=notch(0, 64, [0]))
+        run.drain()
+        for addr, value in ((ADDR_REF_CHAIN, 2), (ADDR_TRACK_SHIFT, 5), (ADDR_FADE_THRESH, 9),
+                            (ADDR_WEIGHT_SHIFT, 6), (ADDR_SESSION_SEL, session), (ADDR_CTRL, 0)):
+            run.write(addr, value)
+        run.read(ADDR_SESSION_LO)
+        run.read(ADDR_SESSION_HI)
+
+        # The first read is offered in the first axi_clk cycle after the
+        # release (RESET_AXIL_NEXT). SESSION_HI comes before SESSION_LO,
+        # whose read would replace the snapshot.
+        run.reset(length, phase, RESET_AXIL_NEXT)
+        run.read(ADDR_SESSION_HI, *run.snapshot.session_hi())
+        for addr in (ADDR_ID, ADDR_CTRL, ADDR_REF_CHAIN, ADDR_TRACK_SHIFT, ADDR_FADE_THRESH,
+                     ADDR_WEIGHT_SHIFT, ADDR_MEAS_COUNT, ADDR_OVERLEN_COUNT, ADDR_DEGEN_COUNT,
+                     ADDR_SESSION_SEL):
+            run.read(addr, run.register_value(addr), all_bits)
+        # Every session is empty after a reset: SESSION_LO reads valid 0
+        run.read(ADDR_SESSION_LO)
+
+    # A fit after the last reset: SESSION_LO and SESSION_HI of that fit, and
+    # SESSION_HI keeps it while a later fit updates the session
+    run.note(len(resets) + 1)
+    run.measurement(sessions[0], 128, 0.041, 0.6)
+    run.check_session(sessions[0])
+    run.measurement(sessions[0], 128, 0.042, 0.9)
+    run.drain()
+    run.read(ADDR_SESSION_HI)
+    run.check_session(sessions[0])
+    return run
+
+
 RUNS = [run_workload, run_sessions, run_backpressure, run_gaps, run_lengths, run_fades,
         run_slopes, run_csr, run_clear, run_reset]
+
+# The runs that ECO 1 adds to the bench (eco/eco1/prepare.sh)
+ECO1_RUNS = [run_reset_regs]
 
 
 # ----------------------------------------------------------------------------
@@ -936,17 +986,22 @@ RUNS = [run_workload, run_sessions, run_backpressure, run_gaps, run_lengths, run
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors of uhuru_sync.")
-    parser.add_argument("--out", default="tb/vectors", help="output folder")
+    folders = parser.add_mutually_exclusive_group()
+    folders.add_argument("--out", default="tb/vectors", help="output folder")
+    folders.add_argument("--eco1", metavar="DIR", help="write only the runs of ECO 1 to DIR")
     parser.add_argument("--check", action="store_true", help="compare with the files there")
     args = parser.parse_args()
 
-    os.makedirs(args.out, exist_ok=True)
+    builds, out = RUNS, args.out
+    if args.eco1 is not None:
+        builds, out = ECO1_RUNS, args.eco1
+    os.makedirs(out, exist_ok=True)
     stale = []
-    for build in RUNS:
+    for build in builds:
         run = build()
         run.finish()
         for kind, lines in run.files().items():
-            path = os.path.join(args.out, f"{run.name}_{kind}.hex")
+            path = os.path.join(out, f"{run.name}_{kind}.hex")
             text = "\n".join(lines) + "\n"
             if args.check:
                 with open(path, encoding="ascii") as handle:

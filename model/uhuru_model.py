@@ -331,6 +331,52 @@ def fit_record(session, n_tones, degenerate, overlength, no_prev, slope, interce
 
 
 # -----------------------------------------------------------------------------
+# Session read-back snapshot (doc/interface.rst, section 6)
+# -----------------------------------------------------------------------------
+# Releases whose register behaviour the model knows. They differ only in the
+# SESSION_HI snapshot: in 1.0 it has no reset, so SESSION_HI is undefined
+# until the first SESSION_LO read after power-up and a reset keeps it. ECO 1
+# (release 1.1) resets it, so SESSION_HI reads 0 from a reset until the next
+# SESSION_LO read.
+RELEASES = ("1.0", "1.1")
+SNAPSHOT_INTERCEPT_MASK = (1 << LINE_INTERCEPT_W) - 1
+
+
+class Snapshot:
+    """SESSION_LO and SESSION_HI as the register file returns them.
+
+    session_lo() and session_hi() give (expected value, mask of the defined bits).
+    """
+
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.lo = 0
+        self.intercept = 0
+        self.hi_mask = 0
+
+    def take(self, entry):
+        """A SESSION_LO read of a session entry: the intercept is defined when the entry holds a fit."""
+        slope = entry["slope"] & ((1 << LINE_SLOPE_W) - 1)
+        self.lo = int(entry["valid"]) | slope << 1
+        self.intercept = entry["intercept"] & SNAPSHOT_INTERCEPT_MASK
+        self.hi_mask = SNAPSHOT_INTERCEPT_MASK if entry["valid"] else 0
+
+    def reset(self):
+        """1.1: the whole SESSION_HI word reads 0 until the next SESSION_LO read."""
+        if self.release != "1.0":
+            self.intercept = 0
+            self.hi_mask = 0xFFFFFFFF
+
+    def session_lo(self):
+        return self.lo, 0x0FFFFFFF if self.lo & 1 else 0x1
+
+    def session_hi(self):
+        return self.intercept, self.hi_mask
+
+
+# -----------------------------------------------------------------------------
 # Block: sessions, settings, counters (spec 5, 6)
 # -----------------------------------------------------------------------------
 class Block:

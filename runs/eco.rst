@@ -5,6 +5,12 @@
 Post-route ECO on the first routed pass
 =======================================
 
+The timing ECO stage of this record (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``make eco``)
+was removed from the flow after release 1.0: no later pass needed it, and its route never
+finished (section 4). The functional ECO of release 1.1 has its own stage (``flow/eco1.tcl``,
+``flow/eco1_route.tcl``, ``make eco1``; ``runs/eco1.rst``). The script names below are those
+of the commit that ran them.
+
 1. What was run
 ---------------
 

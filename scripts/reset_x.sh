@@ -2,25 +2,59 @@
 # ============================================================================
 # reset_x.sh : four-state reset test of gate netlists
 # ============================================================================
-# Usage: scripts/reset_x.sh [--reset-cycles N] [NETLIST]
+# Usage: scripts/reset_x.sh [--reset-cycles N] [--tb DIR] [--work DIR] [NETLIST]
 #   NETLIST         default: both build/flow/results/asap7/uhuru_sync/base/
 #                   1_2_yosys.v and 6_final.v
 #   --reset-cycles  rst_n low time in core_clk cycles, default 8 (the minimum
 #                   of the interface specification, section 5)
+#   --tb            bench folder holding reset_x_tb.sv and models/, default
+#                   tb (ECO 1: build/eco1/src/tb, from eco/eco1/prepare.sh)
+#   --work          folder for the work files, default build/gatesim/reset_x
 #
-# Icarus runs tb/reset_x_tb.sv on each netlist. Work files go to
-# build/gatesim/reset_x/DIR_NAME_reset_N/, after the netlist's folder and
-# name and the reset length.
+# Icarus runs TB/reset_x_tb.sv on each netlist. Work files go to
+# WORK/DIR_NAME_reset_N/, after the netlist's folder and name and the reset
+# length; a bench other than tb adds _tb_PATH, after the bench folder.
 # Exit 1 when any netlist fails or cannot be run.
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 results=$repo/build/flow/results/asap7/uhuru_sync/base
 reset_cycles=8
+tb=$repo/tb
+tb_suffix=
+work_root=$repo/build/gatesim/reset_x
+usage="usage: scripts/reset_x.sh [--reset-cycles N] [--tb DIR] [--work DIR] [NETLIST]"
 
-if [ "${1:-}" = --reset-cycles ]; then
-    reset_cycles=${2:?usage: scripts/reset_x.sh [--reset-cycles N] [NETLIST]}
-    shift 2
+while [ $# -gt 0 ]; do
+    case $1 in
+        --reset-cycles)
+            reset_cycles=${2:?$usage}
+            shift 2
+            ;;
+        --tb)
+            tb_arg=${2:?$usage}
+            tb=$(cd "$tb_arg" 2> /dev/null && pwd) || { echo "no bench folder $tb_arg"; echo "RESET X FAIL"; exit 1; }
+            if [ "$tb" != "$repo/tb" ]; then
+                tb_suffix=_tb_$(printf '%s' "${tb_arg%/}" | tr '/.' '__')
+            fi
+            shift 2
+            ;;
+        --work)
+            work_root=${2:?$usage}
+            shift 2
+            ;;
+        -*)
+            echo "$usage"
+            exit 1
+            ;;
+        *)
+            break
+            ;;
+    esac
+done
+if [ $# -gt 1 ]; then
+    echo "$usage"
+    exit 1
 fi
 if [ $# -gt 0 ]; then
     netlists=("$1")
@@ -36,12 +70,13 @@ run_netlist() {
     local status
 
     echo "netlist $netlist"
+    echo "bench $tb/reset_x_tb.sv"
     if [ ! -f "$netlist" ]; then
         echo "no netlist $netlist"
         return 1
     fi
     tag=$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)
-    work=$repo/build/gatesim/reset_x/${tag}_reset_$reset_cycles
+    work=$work_root/${tag}_reset_$reset_cycles$tb_suffix
     mkdir -p "$work"
 
     # Build
@@ -49,12 +84,12 @@ run_netlist() {
         return 1
     fi
     if ! timeout 1800 iverilog -g2012 -o "$work/reset_x.vvp" -s reset_x_tb \
-            "$repo/tb/models/asap7_seq_cells.v" \
-            "$repo/tb/models/icg_model.sv" \
-            "$repo/tb/models/fakeram_256x64.sv" \
+            "$tb/models/asap7_seq_cells.v" \
+            "$tb/models/icg_model.sv" \
+            "$tb/models/fakeram_256x64.sv" \
             "$work/cells.v" \
             "$netlist" \
-            "$repo/tb/reset_x_tb.sv" > "$work/iverilog.log" 2>&1; then
+            "$tb/reset_x_tb.sv" > "$work/iverilog.log" 2>&1; then
         tail -20 "$work/iverilog.log"
         echo "iverilog failed"
         return 1
