@@ -1,7 +1,7 @@
 # ============================================================================
 # Makefile : build, test and sign-off targets of uhuru_sync
 # ============================================================================
-# Usage: make test | make flow | make route | make measure | make signoff | make views
+# Usage: make test | make flow | make route | make eco1 | make measure | make signoff | make views
 # Every result goes under build/ (a plain folder, or a link made by hand).
 
 SHELL   := /bin/bash
@@ -9,19 +9,24 @@ SHELL   := /bin/bash
 CONFIG  := signoff/uhuru_sync.toml
 FLOW    := flow/run.sh
 RESULTS := build/flow/results/asap7/uhuru_sync/base
-# The variant that is measured and signed off: base, or eco after 'make eco'
+# The variant that is measured: base (release 1.0) or eco1 (ECO 1, release 1.1)
 VARIANT ?= base
-FINAL   := build/flow/results/asap7/uhuru_sync/$(VARIANT)
+FINAL    = build/flow/results/asap7/uhuru_sync/$(VARIANT)
 THREADS ?= 8
 
+ECO1_CONFIG := signoff/uhuru_sync_eco1.toml
+ECO1_SRC    := build/eco1/src
+ECO1_DIR    := build/flow/results/asap7/uhuru_sync/eco1
+
 .PHONY: test model-test vectors-check unit bench-signoff ci-placed ci-flow early check \
-        flow route eco measure signoff views clean
+        flow route eco1-src eco1-synth eco1 measure signoff views clean
 
 # ----------------------------------------------------------------------------
-# CI: model and unit tests, the function checks, and the flow through
-# placement (variant ci) with the early constraint check and the floorplan
-# check on its database. The function checks and the flow run side by side
-# at pinned thread counts: 6 jobs and 8 threads.
+# CI: model and unit tests, the function checks of 1.0 and of ECO 1's patched
+# RTL and bench, and the flow through placement (variant ci) with the early
+# constraint check and the floorplan check on its database. The function
+# checks and the flow run side by side at pinned thread counts: 6 jobs and
+# 8 threads.
 # ----------------------------------------------------------------------------
 CI_RESULTS := build/flow/results/asap7/uhuru_sync/ci
 
@@ -39,6 +44,8 @@ unit:
 
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
+	$(MAKE) eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1_function -j 6
 
 ci-placed:
 	$(MAKE) ci-flow
@@ -64,9 +71,8 @@ check:
 # Full flow and sign-off (hours; outside CI)
 # ----------------------------------------------------------------------------
 # Synthesis through placement at 8 threads, the tree through GDS at 12, with
-# useful skew on the registers that miss setup after global route. The
-# post-route ECO stage (variant eco) runs only on demand: make eco, then
-# make measure signoff VARIANT=eco.
+# useful skew on the registers that miss setup after global route: the
+# routed 1.0 database (variant base).
 flow:
 	$(FLOW) all
 
@@ -75,14 +81,39 @@ route: flow
 	NUM_CORES=12 $(FLOW) skew
 	NUM_CORES=12 $(FLOW) finish
 
-eco: route
-	NUM_CORES=12 $(FLOW) eco
+# ----------------------------------------------------------------------------
+# ECO 1 (release 1.1): a functional ECO on the routed 1.0 database
+# ----------------------------------------------------------------------------
+# The patched RTL and bench (eco/eco1/*.patch) go to build/eco1/src; their
+# synthesis is the variant eco1; flow/eco1.tcl copies the changed registers'
+# cones into the routed 1.0 database and routes them. The stage is redone
+# only when the content of its inputs changes (a SHA-256 in build/eco1).
+ECO1_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(ECO1_DIR)/1_2_yosys.v \
+	flow/eco1.tcl flow/eco1_route.tcl scripts/eco_cone.py flow/config.mk flow/final_pre.tcl
+
+eco1-src:
+	bash eco/eco1/prepare.sh $(ECO1_SRC)
+
+eco1-synth: eco1-src
+	NUM_CORES=8 $(FLOW) eco1_synth
+
+eco1: route eco1-synth
+	@stamp=build/eco1/stage.sha256; \
+	now=$$(cat $(ECO1_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO1_DIR)/6_final.gds ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$now" ]; then \
+		echo "eco1: up to date"; \
+	else \
+		rm -f $$stamp; \
+		NUM_CORES=12 $(FLOW) eco1 && echo $$now > $$stamp; \
+	fi
+	@test -f build/eco1/stage.sha256
 
 # The project's own measurements on the routed block, into build/measure.
 # Every measurement runs; each miss is named in build/measure/failed and the
 # target fails at the end, so that one miss does not hide the others.
-MEASURE := build/measure
-measure: route
+MEASURE   = build/measure$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+RESET_TB  = $(if $(filter eco1,$(VARIANT)),--tb $(ECO1_SRC)/tb)
+measure: $(if $(filter eco1,$(VARIANT)),eco1,route)
 	mkdir -p $(MEASURE)
 	rm -f $(MEASURE)/failed
 	UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb $(FLOW) check | tee $(MEASURE)/check_final.log \
@@ -98,9 +129,9 @@ measure: route
 	done
 	bash scripts/scan_flush.sh $(FINAL)/6_final.v | tee $(MEASURE)/scan_flush.log \
 		|| echo scan_flush >> $(MEASURE)/failed
-	bash scripts/reset_x.sh $(RESULTS)/1_2_yosys.v | tee $(MEASURE)/reset_x_synth.log \
+	bash scripts/reset_x.sh $(RESET_TB) $(FINAL)/1_2_yosys.v | tee $(MEASURE)/reset_x_synth.log \
 		|| echo reset_x_synth >> $(MEASURE)/failed
-	bash scripts/reset_x.sh $(FINAL)/6_final.v | tee $(MEASURE)/reset_x_final.log \
+	bash scripts/reset_x.sh $(RESET_TB) $(FINAL)/6_final.v | tee $(MEASURE)/reset_x_final.log \
 		|| echo reset_x_final >> $(MEASURE)/failed
 	UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb UHURU_SPEF=$(CURDIR)/$(FINAL)/6_final.spef \
 		UHURU_OUT=$(CURDIR)/$(MEASURE)/ready_paths.rpt NUM_CORES=4 \
@@ -108,36 +139,60 @@ measure: route
 	@if [ -s $(MEASURE)/failed ]; then echo "measure: failed: $$(tr '\n' ' ' < $(MEASURE)/failed)"; exit 1; fi
 	@echo "measure: pass"
 
-# Sign-off runs whether or not a measurement missed; the target fails if
-# either did. The run records its figures into runs/signoff.csv, which is
-# committed with the README's figures.
+# The 1.0 block, then ECO 1: measurements and sign-off of each. Sign-off
+# runs whether or not a measurement missed; the target fails if any step
+# did. Each run records its figures into runs/signoff.csv under its
+# configuration's name (uhuru_sync, uhuru_sync_eco1), so neither overwrites
+# the other's rows.
+# The route stage ran first, so the steps after it are told not to visit
+# it again (-o route).
 signoff: route
 	status=0; \
-	$(MAKE) measure || status=1; \
-	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(THREADS) --record || status=1; \
+	$(MAKE) -o route measure VARIANT=base || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	if $(MAKE) -o route eco1; then \
+		$(MAKE) -o route -o eco1 measure VARIANT=eco1 || status=1; \
+		signoff run $(ECO1_CONFIG) -j $(THREADS) --record || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
-# Hand-off views into build/views: LEF abstract with every reserved M7 track
-# open, Liberty at SS and FF (one session each), final netlist, GDS, SPEF and
-# the SDC. Then the LEF's M7 check and the read-back into a top at both
-# corners; their logs go to build/views/logs.
+# Hand-off views into build/views (VIEWS=DIR elsewhere): LEF abstract with
+# every reserved M7 track open, Liberty at SS and FF (one session each),
+# final netlist, GDS, SPEF, and one plain SDC per mode (func, shift) written
+# by scripts/view_sdc.py from the view_sdc sessions at SS and FF. Then the
+# LEF's M7 check and the read-back into a top at both corners with the func
+# SDC; their logs go to $(VIEWS)/logs, the SDC sessions' outputs to $(VIEWS)/sdc.
+# The views are those of release 1.1, the ECO 1 database (VIEWS_VARIANT=base
+# gives 1.0's).
 VIEWS := $(CURDIR)/build/views
+VIEWS_VARIANT ?= eco1
 
-views: route
+views: VARIANT = $(VIEWS_VARIANT)
+views: $(if $(filter base,$(VIEWS_VARIANT)),route,eco1)
 	mkdir -p $(VIEWS)/logs
 	for corner in slow fast; do \
 		UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) views FLOW_VARIANT=$(VARIANT) \
 			CORNERS=$$corner LOG_DIR=$(VIEWS)/logs || exit 1; \
 	done
-	cp $(FINAL)/6_final.gds build/views/uhuru_sync.gds
-	cp $(FINAL)/6_final.v build/views/uhuru_sync.v
-	cp $(FINAL)/6_final.spef build/views/uhuru_sync.spef
-	cp flow/uhuru_sync.sdc build/views/uhuru_sync.sdc
-	python3 scripts/check_m7_lef.py build/views/uhuru_sync.lef | tee $(VIEWS)/logs/m7_lef.log
+	rm -f $(VIEWS)/uhuru_sync.sdc $(VIEWS)/uhuru_sync_func.sdc $(VIEWS)/uhuru_sync_shift.sdc
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) view_sdc FLOW_VARIANT=$(VARIANT) \
+				CORNERS=$$corner VIEW_MODE=$$mode LOG_DIR=$(VIEWS)/logs || exit 1; \
+		done; \
+		python3 scripts/view_sdc.py $$mode $(VIEWS)/sdc $(VIEWS)/uhuru_sync_$$mode.sdc \
+			| tee $(VIEWS)/logs/view_sdc_$$mode.log || exit 1; \
+	done
+	cp $(FINAL)/6_final.gds $(VIEWS)/uhuru_sync.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/uhuru_sync.v
+	cp $(FINAL)/6_final.spef $(VIEWS)/uhuru_sync.spef
+	python3 scripts/check_m7_lef.py $(VIEWS)/uhuru_sync.lef | tee $(VIEWS)/logs/m7_lef.log
 	for corner in slow fast; do \
 		UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) views_check FLOW_VARIANT=$(VARIANT) \
 			CORNERS=$$corner LOG_DIR=$(VIEWS)/logs || exit 1; \
 	done
 
 clean:
-	rm -rf build/flow build/signoff build/measure build/views
+	rm -rf build/flow build/signoff build/measure build/measure_eco1 build/views build/eco1

@@ -177,6 +177,42 @@ is about three times the 50,000-cell estimate (README).
      - ``scripts/ready_paths.tcl`` on the third pass: no path to an output, worst setup
        +29.6 ps at SS; sign-off ``slack`` passes
      - passed
+   * - H-1
+     - The SDC view is a copy of ``flow/uhuru_sync.sdc``: it sources the sign-off tool's
+       ``/opt/signoff/sdc.tcl``, takes its mode from ``SIGNOFF_MODE`` and carries the
+       flow-only branches, so a top cannot read it as delivered
+     - high
+     - ``make views`` writes ``uhuru_sync_func.sdc`` and ``uhuru_sync_shift.sdc``: plain SDC in
+       ps and fF, each port delay a number against the clock port (budget plus the
+       reference register's clock arrival, ``-max`` at SS, ``-min`` at FF), from
+       ``flow/view_sdc.tcl`` and ``scripts/view_sdc.py``; the read-back reads the func file
+       with propagated clocks
+     - ``make -o route -o flow views`` on the 1.0 build: both files written, the func file
+       read back through the models (setup +63.9 ps at SS, hold +49.8 ps at FF); both read
+       in a session without the project's environment; on the flat block the func file's
+       port slacks equal the block SDC's within 0.6 ps for setup at SS and hold at FF
+       (``runs/views.rst`` section 10); the generator stops on a missing SPEF and on a
+       missing reference (``runs/own_checks_negative.rst``)
+     - passed on the 1.0 build; the 1.1 views run is pending
+   * - H-3
+     - One SPEF is delivered without the reason, and without the RC corner of sign-off's
+       slow and fast timing
+     - low
+     - ``doc/integration.rst`` section 9: the kit provides one rule file
+       (``rcx_patterns.rules``, one density model); sign-off's SS, TT and FF parasitics are
+       one extraction with it
+     - Read: the platform folder, the flow's ``6_report.log``, ``signoff help timing``,
+       sign-off's ``parasitics/SS.tcl`` and ``timing/MODE/CORNER/sta.tcl`` of the 1.0 run;
+       ``cmp`` of its ``SS.spef``, ``TT.spef`` and ``FF.spef``: equal
+     - passed on the 1.0 run's records; the 1.1 sign-off's are pending
+   * - H-4
+     - ``runs/runs.rst`` gives the DRC count only in a sentence under the table
+     - low
+     - A DRC column: judged markers and, in brackets, the stock rules' markers, from each
+       routed row's record; a dash before routing; the post-route ECO row says it has none
+     - Figures read from ``routing.rst``, ``second_pass.rst``, ``third_pass.rst``,
+       ``fourth_pass.rst`` and ``eco.rst``; ``python3 -m docutils runs/runs.rst``
+     - passed for the rows to the fourth pass; the 1.1 row is pending
 
 2. Notes carried into the design
 ================================

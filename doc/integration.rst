@@ -104,7 +104,8 @@ Clock         SS          TT          FF
 
 Each budget is the part of the clock cycle that is outside the block, in both directions.
 It counts from the clock's mean arrival at the block's registers (the register clock pin
-nearest the mean, ``at_mean_arrival`` in the SDC), not from the clock port. The top's
+nearest the mean, ``at_mean_arrival`` in ``flow/uhuru_sync.sdc``), not from the clock port.
+The delivered SDC files give each budget as a number against the clock port (section 9). The top's
 launching and capturing registers must therefore be balanced to the block's insertion delay
 of section 4.
 
@@ -175,11 +176,67 @@ File                       View
 ``uhuru_sync_slow.lib``    Timing model, func mode, SS (0.63 V, 100 C)
 ``uhuru_sync_fast.lib``    Timing model, func mode, FF (0.77 V, 0 C)
 ``uhuru_sync.v``           Final netlist
-``uhuru_sync.spef``        Parasitics of the routed block
-``uhuru_sync.sdc``         Constraints; ``SIGNOFF_MODE`` selects func or shift
+``uhuru_sync.spef``        Parasitics of the routed block, one RC corner
+``uhuru_sync_func.sdc``    Constraints, func mode: plain SDC in ps and fF
+``uhuru_sync_shift.sdc``   Constraints, scan shift mode: plain SDC in ps and fF
 =========================  =============================================================
 
-They were built from the fourth routed pass and read back on a top with one instance at SS
-and FF (``runs/views.rst`` section 9). The flow extracts one parasitic corner, so there is one
-SPEF. The SDC is one file for both modes: ``SIGNOFF_MODE`` set to func or shift selects the
-mode, and ``UHURU_VIEWS`` leaves out the input driver, as for the Liberty models.
+The views of release 1.0 were built from the fourth routed pass and read back on a top with
+one instance at SS and FF (``runs/views.rst`` section 9). The per-mode SDC files were built
+and read back on the same database (``runs/views.rst`` section 10).
+
+Constraints
+-----------
+
+Each SDC file is plain SDC that a top reads as delivered: no sourced file, no environment
+variable, no Tcl variable. ``flow/view_sdc.tcl`` reads the routed block, its SPEF and
+``flow/uhuru_sync.sdc`` in the mode, at SS and at FF, as sign-off reads them, and
+``scripts/view_sdc.py`` writes the file. Each file holds:
+
+* ``create_clock`` on ``core_clk`` and ``axi_clk`` (func 1000 and 2000 ps, shift 10,000 ps
+  each), ideal, with the block's uncertainty (30 ps setup, 8 ps hold).
+* ``set_case_analysis`` on ``scan_en``: 0 in func, 1 in shift.
+* ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_L`` on every input and 5 fF on every output
+  (section 5).
+* One ``set_input_delay`` or ``set_output_delay`` number for each port, side and clock.
+
+The port delays count from the clock edge at the block's clock port. Each is the budget of
+section 5 plus (inputs) or minus (outputs) the clock arrival at the register clock pin
+nearest the mean arrival, on the side that sign-off times: the late arrival for ``-max``, the
+early arrival for ``-min``. The ``-max`` delays take that arrival at SS and the ``-min``
+delays at FF, so setup at SS and hold at FF match sign-off's port budgets. Setup at FF and
+hold at SS with these files are off by the difference of the two corners' arrivals
+(118 to 144 ps on the 1.0 build; each file's header lists the arrivals and section 4 the
+means): pessimistic at the inputs, optimistic at the outputs. A top that times those checks
+adds that difference.
+
+A top that reads the files with the Liberty models propagates its clocks: under ideal clocks
+OpenSTA leaves a model's clock tree delay out of its arcs, while these delays count it in.
+
+In shift mode, with the kit's Liberty, OpenSTA gives 6,595 ``core_clk`` registers no rising
+clock arrival (``runs/views.rst`` section 10); the shift file's references and means are taken
+from the other registers.
+
+The files leave out the block's on-chip-variation derates and ``set_propagated_clock``;
+the top sets its own. Func and shift carry no path exception: the block SDC's false paths and
+fanout limit belong to the flow mode only.
+
+Parasitics
+----------
+
+There is one SPEF, ``uhuru_sync.spef``, the flow's extraction of the routed block. The kit
+provides one extraction rule file, ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``, with
+one density model (``DensityRate 1 0``, ``DensityModel 0``); the platform has no other rule
+file for a minimum or maximum RC corner (``setRC.tcl`` holds the layer RC of the flow's
+estimates). The flow's final report extracted with that file
+(``6_report.log``: ``RCX-0435``, process corner ``X`` with model index 0).
+
+Sign-off extracts afresh. Its ``timing`` help says slow is timed with maximum RC and fast
+with minimum RC, and that ASAP7 has one set. Its run on the fourth pass
+(``build/signoff/uhuru_sync/parasitics``) holds one extraction script, ``SS.tcl``, which reads
+``rcx_patterns.rules`` with model index 0 after setting the via resistances of ``V1`` to
+``V9``; ``SS.spef``, ``TT.spef`` and ``FF.spef`` are the same file byte for byte (``cmp``).
+The timing sessions of func and shift at SS read ``SS.spef`` and those at FF read
+``FF.spef`` (``timing/MODE/CORNER/sta.tcl``). The slow and fast timing of sign-off therefore
+used one RC, the nominal set of ``rcx_patterns.rules``. The delivered SPEF and sign-off's
+differ at least in their header; they were not compared net by net.

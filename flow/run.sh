@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, views_check, eco, port_hold, ready_paths, hold_trace,
+#          views, view_sdc, views_check, eco1_synth, eco1, port_hold, ready_paths,
+#          hold_trace,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
 # WORK_HOME defaults to build/flow of the project; FLOW_VARIANT to base.
@@ -109,17 +110,64 @@ case $stage in
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$flow_dir/useful_skew.tcl" 5_uhuru_useful_skew "$@"
         ;;
-    eco)
-        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
-        run_tcl "$flow_dir/eco.tcl" 6_uhuru_eco "$@"
-        run_tcl "$flow_dir/eco_route.tcl" 6_uhuru_eco_route "$@"
-        FLOW_VARIANT=eco orfs do-6_report FLOW_VARIANT=eco "$@"
-        FLOW_VARIANT=eco orfs do-gds FLOW_VARIANT=eco "$@"
+    eco1_synth)
+        # Synthesis of the patched RTL in build/eco1/src (eco/eco1/prepare.sh)
+        export FLOW_VARIANT=eco1
+        orfs synth FLOW_VARIANT=eco1 \
+            VERILOG_FILES="$(ls "$project_dir"/build/eco1/src/rtl/*.sv | sort | tr '\n' ' ')" "$@"
+        ;;
+    eco1)
+        # ECO 1 on the routed 1.0 database: plan, edit and global route,
+        # detailed route (again with more nets after DRT-1231), report, GDS
+        export FLOW_VARIANT=eco1
+        results=$WORK_HOME/results/asap7/uhuru_sync
+        logs=$WORK_HOME/logs/asap7/uhuru_sync/eco1
+        export UHURU_ECO_PLAN=$results/eco1/eco1_plan.tcl
+        export UHURU_ECO_EXTRA=$results/eco1/eco1_extra_pins.txt
+        python3 "$project_dir/scripts/eco_cone.py" "$results/base/1_2_yosys.v" \
+            "$results/eco1/1_2_yosys.v" "$UHURU_ECO_PLAN"
+        run_tcl "$flow_dir/eco1.tcl" 6_uhuru_eco1 FLOW_VARIANT=eco1 "$@"
+        rm -f "$UHURU_ECO_EXTRA"
+        touch "$UHURU_ECO_EXTRA"
+        routed=0
+        for attempt in 1 2 3 4; do
+            log=6_uhuru_eco1_route_$attempt
+            if run_tcl "$flow_dir/eco1_route.tcl" "$log" FLOW_VARIANT=eco1 "$@"; then
+                routed=1
+                break
+            fi
+            pin=$(sed -n 's/.*DRT-1231\] Pin \(\S*\) does not have access point.*/\1/p' \
+                "$logs/$log.log" | head -1 | tr -d '\\')
+            if [ -z "$pin" ]; then
+                echo "eco1: routing attempt $attempt failed without DRT-1231"
+                exit 1
+            fi
+            echo "eco1: attempt $attempt: $pin without access point; its net is routed again"
+            echo "$pin" >> "$UHURU_ECO_EXTRA"
+        done
+        if [ $routed -ne 1 ]; then
+            echo "eco1: not routed after 4 attempts"
+            exit 1
+        fi
+        orfs do-6_report FLOW_VARIANT=eco1 "$@"
+        cp "$results/base/6_final.sdc" "$results/eco1/6_final.sdc"
+        orfs do-gds FLOW_VARIANT=eco1 "$@"
         ;;
     views)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         export UHURU_VIEWS_DIR=$(views_dir)
         run_tcl "$flow_dir/views.tcl" "6_uhuru_views_$(make_arg CORNERS "$@")" "$@"
+        ;;
+    view_sdc)
+        # One mode and corner of the hand-off SDC; VIEW_MODE=func or shift
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        export UHURU_VIEWS_DIR=$(views_dir)
+        export VIEW_MODE=$(make_arg VIEW_MODE "$@")
+        corner=$(make_arg CORNERS "$@")
+        # A failed session must not leave an earlier run's files behind
+        rm -f "$UHURU_VIEWS_DIR/sdc/effective_${VIEW_MODE}_$corner.sdc" \
+            "$UHURU_VIEWS_DIR/sdc/arrival_${VIEW_MODE}_$corner.txt"
+        run_tcl "$flow_dir/view_sdc.tcl" "6_uhuru_view_sdc_${VIEW_MODE}_$corner" "$@"
         ;;
     views_check)
         # Read-back of the views at one corner; the log must end in a pass

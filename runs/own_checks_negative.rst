@@ -86,3 +86,52 @@ the database holds no hold buffer; that case was not run.
 -----------------------------------------------------------
 
 Both were seen to fail on broken inputs (``runs/views.rst``).
+
+Hand-off SDC generator (``flow/view_sdc.tcl``, ``scripts/view_sdc.py``)
+-----------------------------------------------------------------------
+
+Both steps were seen to stop on a bad input without writing a file. The runs were made on the
+1.0 build (base variant) with the working tree of ``fa933cd`` and the changes of
+``runs/views.rst`` section 10, uncommitted, after the ``make views`` run of that section.
+
+The session step on a results folder that holds ``6_final.odb`` (a link to the base build's)
+and no ``6_final.spef``:
+
+::
+
+    UHURU_VIEWS_DIR=/var/cache/uhuru_h2/bad/views NUM_CORES=4 flow/run.sh view_sdc \
+        WORK_HOME=/var/cache/uhuru_h2/bad/work FLOW_VARIANT=base CORNERS=slow VIEW_MODE=func \
+        LOG_DIR=/var/cache/uhuru_h2/bad/views/logs
+    [ERROR FLW-0952] Missing input /var/cache/uhuru_h2/bad/work/results/asap7/uhuru_sync/base/6_final.spef.
+    Error: view_sdc.tcl, 33 FLW-0952
+    (flow/run.sh exit 2; no sdc folder, no file but the logs)
+
+The writer on a copy of the run's ``sdc`` folder whose FF arrival file lacks the line of the
+reference pin that the FF effective SDC names:
+
+::
+
+    sed -i '/^reference u_out/d' /var/cache/uhuru_h2/bad/writer_final/arrival_shift_fast.txt
+    python3 scripts/view_sdc.py shift /var/cache/uhuru_h2/bad/writer_final \
+        /var/cache/uhuru_h2/bad/writer_final/uhuru_sync_shift.sdc
+    view_sdc: error: no measured arrival at reference pin u_out/u_record_fifo/out_data[33]$_DFFE_PP_/CLK (fast)
+    (exit 1; no uhuru_sync_shift.sdc written)
+
+On an unchanged copy the same command wrote a file equal to the run's
+``uhuru_sync_shift.sdc`` (exit 0, ``cmp``).
+
+``scripts/views_check.tcl`` with the SDC
+----------------------------------------
+
+The read-back's SDC checks were seen to fail on a views folder (``/var/cache/uhuru_h2/bad/readback``)
+with the run's LEF and SS Liberty and the shift file copied in as ``uhuru_sync_func.sdc``:
+
+::
+
+    UHURU_VIEWS_DIR=/var/cache/uhuru_h2/bad/readback NUM_CORES=4 flow/run.sh views_check \
+        FLOW_VARIANT=base CORNERS=slow LOG_DIR=/var/cache/uhuru_h2/bad/readback/logs
+    FAIL  core_clk from uhuru_sync_func.sdc: period 10000.000000 ps
+    FAIL  axi_clk from uhuru_sync_func.sdc: period 10000.000000 ps
+    FAIL  scan_en held at 1 (func mode)
+    [ERROR FLW-0983] views_check: 3 checks failed at slow.
+    (flow/run.sh exit 2)

@@ -10,33 +10,36 @@ parasitics and ideal clocks unless the stage says otherwise. A dash means the fi
 exist at that stage. The record of each run that decided something is named in the last
 column.
 
-====================  =========  ==========  ============  =========  ========  ======  ==========  ==========================
-Run                   Commit     Stage       WNS (ps)      TNS (ps)   Hold      GRT     Cell area   Record
-                                                                      (ps)      overf.  (um2)
-====================  =========  ==========  ============  =========  ========  ======  ==========  ==========================
-first placement       4aaece0    placement   -330.7        -315,049   --        --      18,390      ``first_placement.rst``
-trial placement       7f05978    placement   -1.4          -1.4       --        --      17,849      ``trial_placement.rst``
-clock tree trial      7f05978    cts         -33.3         -586.7     +7.2 SS   --      --          ``cts_trial.rst``
-placement             dd6f48e    placement   +14.9         0          --        --      17,836      ``placement.rst``
-frozen placement      dc8eccb    placement   +7.9          0          --        --      17,836      ``clock_tree.rst``
-clock tree            dc8eccb    cts         +0.15 (flow)  0          met       --      --          ``clock_tree.rst``
-global route          dc8eccb    grt         +0.02 (flow)  0          met       0       --          ``clock_tree.rst``
-routed, sign-off      02d6903    route       -4.0          -6.9       -15.4 SS  0       18,641      ``routing.rst``
-post-route ECO        c694579    eco route   not finished  --         --        --      --          ``eco.rst``
-second placement      bb083df    placement   -43.0         --         --        --      17,935      ``second_pass.rst``
-second clock tree     bb083df    cts         +7.8 (flow)   --         +15 flow  --      --          ``second_pass.rst``
-second global route   bb083df    grt         -25.4 (flow)  -71.7      +15 flow  0       --          ``second_pass.rst``
-useful skew           f1dcda3    grt         +6.2 (flow)   0          +15 flow  0       --          ``second_pass.rst``
-second routed pass    f1dcda3    route       +13.3         0          -10.5 SS  0       18,797      ``second_pass.rst``
-third placement       3a9ce2b    placement   +7.9          --         --        --      17,914      ``third_pass.rst``
-third clock tree      3a9ce2b    cts         +10.4 (flow)  --         +15 flow  --      --          ``third_pass.rst``
-third global route    3a9ce2b    grt         +10.2 (flow)  0          +15 flow  0       --          ``third_pass.rst``
-third routed pass     3a9ce2b    route       +12.5         0          +6.8 FF   0       18,822      ``third_pass.rst``
-fourth placement      7bb46f2    placement   +10.2         --         --        --      17,922      ``fourth_pass.rst``
-fourth clock tree     7bb46f2    cts         +10.2 (flow)  --         +15 flow  --      --          ``scan_hold.rst``
-fourth global route   7bb46f2    grt         +6.6 (flow)   0          +15 flow  0       --          ``fourth_pass.rst``
-fourth routed pass    7bb46f2    route       +15.5         0          +8.9 FF   0       18,713      ``fourth_pass.rst``
-====================  =========  ==========  ============  =========  ========  ======  ==========  ==========================
+===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
+Run                  Commit   Stage      WNS (ps)      TNS (ps)  Hold      GRT     DRC               Cell area  Record
+                                                                 (ps)      overf.  markers           (um2)
+===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
+first placement      4aaece0  placement  -330.7        -315,049  --        --      --                18,390     ``first_placement.rst``
+trial placement      7f05978  placement  -1.4          -1.4      --        --      --                17,849     ``trial_placement.rst``
+clock tree trial     7f05978  cts        -33.3         -586.7    +7.2 SS   --      --                --         ``cts_trial.rst``
+placement            dd6f48e  placement  +14.9         0         --        --      --                17,836     ``placement.rst``
+frozen placement     dc8eccb  placement  +7.9          0         --        --      --                17,836     ``clock_tree.rst``
+clock tree           dc8eccb  cts        +0.15 (flow)  0         met       --      --                --         ``clock_tree.rst``
+global route         dc8eccb  grt        +0.02 (flow)  0         met       0       --                --         ``clock_tree.rst``
+routed, sign-off     02d6903  route      -4.0          -6.9      -15.4 SS  0       0 (47,118)        18,641     ``routing.rst``
+post-route ECO       c694579  eco route  not finished  --        --        --      none: not routed  --         ``eco.rst``
+second placement     bb083df  placement  -43.0         --        --        --      --                17,935     ``second_pass.rst``
+second clock tree    bb083df  cts        +7.8 (flow)   --        +15 flow  --      --                --         ``second_pass.rst``
+second global route  bb083df  grt        -25.4 (flow)  -71.7     +15 flow  0       --                --         ``second_pass.rst``
+useful skew          f1dcda3  grt        +6.2 (flow)   0         +15 flow  0       --                --         ``second_pass.rst``
+second routed pass   f1dcda3  route      +13.3         0         -10.5 SS  0       0 (47,743)        18,797     ``second_pass.rst``
+third placement      3a9ce2b  placement  +7.9          --        --        --      --                17,914     ``third_pass.rst``
+third clock tree     3a9ce2b  cts        +10.4 (flow)  --        +15 flow  --      --                --         ``third_pass.rst``
+third global route   3a9ce2b  grt        +10.2 (flow)  0         +15 flow  0       --                --         ``third_pass.rst``
+third routed pass    3a9ce2b  route      +12.5         0         +6.8 FF   0       0 (48,228)        18,822     ``third_pass.rst``
+fourth placement     7bb46f2  placement  +10.2         --        --        --      --                17,922     ``fourth_pass.rst``
+fourth clock tree    7bb46f2  cts        +10.2 (flow)  --        +15 flow  --      --                --         ``scan_hold.rst``
+fourth global route  7bb46f2  grt        +6.6 (flow)   0         +15 flow  0       --                --         ``fourth_pass.rst``
+fourth routed pass   7bb46f2  route      +15.5         0         +8.9 FF   0       0 (48,164)        18,713     ``fourth_pass.rst``
+===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
-Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). Their DRC
-count is 0 judged markers, with the stock blocks' rules set aside as sign-off does.
+Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC
+column gives the markers that sign-off ``drc`` judged and, in brackets, the markers of the
+rules that stock blocks break too, which sign-off sets aside. Each figure is from the run
+record in the last column. The post-route ECO was never routed, and its record gives no DRC
+figure.

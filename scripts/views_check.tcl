@@ -3,14 +3,15 @@
 # ============================================================================
 # Usage: UHURU_VIEWS_DIR=build/views flow/run.sh views_check CORNERS=slow|fast
 #
-# Reads the tech, cell and SRAM LEFs of the platform, the block's LEF
-# abstract and its Liberty model at one corner. Writes a top with one
+# Reads the tech, cell and SRAM LEFs of the platform and its cell Liberty at
+# one corner, the block's LEF abstract, its Liberty model at that corner and
+# its func-mode SDC (uhuru_sync_func.sdc, the model's mode). Writes a top with one
 # uhuru_sync instance (uhuru_sync_top.v in the views folder), links it,
-# places the instance at (0,0) unmirrored and times it through the model:
-# core_clk 1.0 ns, axi_clk 2.0 ns, inputs and outputs 20% of their clock's
-# period outside. Fails on a missing view, a wrong outline, a signal pin off
-# the edge, a supply pin off M9, a link error or a missing timing path; the
-# slack figures are reported, not judged. The last line is
+# places the instance at (0,0) unmirrored and times it through the model
+# with that SDC as delivered. Fails on a missing view, a wrong outline, a
+# signal pin off the edge, a supply pin off M9, a link error, an SDC that
+# does not read or lacks a clock or its case analysis, or a missing timing
+# path; the slack figures are reported, not judged. The last line is
 # "views_check: pass" only if every check passed.
 
 set views  $::env(UHURU_VIEWS_DIR)
@@ -20,7 +21,8 @@ if {[llength $corner] != 1} {
 }
 set block_lef "$views/uhuru_sync.lef"
 set block_lib "$views/uhuru_sync_$corner.lib"
-foreach file [list $block_lef $block_lib] {
+set block_sdc "$views/uhuru_sync_func.sdc"
+foreach file [list $block_lef $block_lib $block_sdc] {
     if {![file readable $file]} {
         utl::error FLW 981 "Missing view $file."
     }
@@ -44,6 +46,10 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_lef $block_lef
+# The kit's cells at the corner, as in a top: the SDC's input driver is one
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
 read_liberty $block_lib
 
 set master [[ord::get_db] findMaster uhuru_sync]
@@ -171,56 +177,37 @@ verdict [expr {[llength $no_lib] == 0}] \
     "LEF signal pins without a Liberty pin: [llength $no_lib] [lrange $no_lib 0 4]"
 
 # ----------------------------------------------------------------------------
-# Timing through the model
+# Timing through the model, with the delivered func-mode SDC
 # ----------------------------------------------------------------------------
-set_cmd_units -time ns -capacitance fF
-create_clock -name core_clk -period 1.0 [get_ports core_clk]
-create_clock -name axi_clk  -period 2.0 [get_ports axi_clk]
+# The SDC is plain and in ps and fF, the model's units; its port delays
+# count from the clock edge at the clock ports (doc/integration.rst).
+read_sdc $block_sdc
+# Propagated, as in a top after its tree: under ideal clocks OpenSTA leaves a
+# model's clock tree delay out of its arcs, and the SDC's delays count it in.
+set_propagated_clock [all_clocks]
 
-# Func mode, as the model was written
-set_case_analysis 0 [get_ports scan_en]
-
-set clock_ports [get_ports {core_clk axi_clk}]
-foreach clock {core_clk axi_clk} period {1.0 2.0} pattern {* s_axil_*} {
-    set budget [expr {0.2 * $period}]
-    set inputs {}
-    set outputs {}
-    foreach port [get_ports $pattern] {
-        set name [get_full_name $port]
-        if {$name in {core_clk axi_clk scan_en}} {
-            continue
-        }
-        if {$clock eq "core_clk" && [string match s_axil_* $name]} {
-            continue
-        }
-        if {[get_property $port direction] eq "input"} {
-            lappend inputs $port
-        } else {
-            lappend outputs $port
-        }
-    }
-    set_input_delay  -clock $clock -max $budget $inputs
-    set_input_delay  -clock $clock -min 0 $inputs
-    set_output_delay -clock $clock -max $budget $outputs
-    set_output_delay -clock $clock -min 0 $outputs
-    puts "views_check: $clock [llength $inputs] inputs, [llength $outputs] outputs, $budget ns outside"
+foreach clock {core_clk axi_clk} period {1000 2000} {
+    set found [get_clocks -quiet $clock]
+    set read_period [expr {[llength $found] == 1 ? [get_property $found period] : -1}]
+    verdict [expr {$read_period == $period}] "$clock from [file tail $block_sdc]: period $read_period ps"
 }
-set_load 5 [all_outputs]
+set scan_en_value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
+verdict [expr {$scan_en_value eq "0"}] "scan_en held at $scan_en_value (func mode)"
 
 check_setup -verbose
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 3
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 3
-report_tns -max -digits 3
-report_tns -min -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-verdict [expr {abs($setup) < 1e3 && abs($hold) < 1e3}] "timed paths through the model at $corner"
-puts [format "views_check: %s worst setup %.3f ns, worst hold %.3f ns, TNS setup %.3f ns, hold %.3f ns" \
+verdict [expr {abs($setup) < 1e6 && abs($hold) < 1e6}] "timed paths through the model at $corner"
+puts [format "views_check: %s worst setup %.1f ps, worst hold %.1f ps, TNS setup %.1f ps, hold %.1f ps" \
     $corner $setup $hold $setup_tns $hold_tns]
 
 if {$::failures > 0} {
