@@ -88,6 +88,8 @@ route: flow
 # synthesis is the variant eco1; flow/eco1.tcl copies the changed registers'
 # cones into the routed 1.0 database and routes them. The stage is redone
 # only when the content of its inputs changes (a SHA-256 in build/eco1).
+# The ECO's detailed route loads every wire of the routed block: 44.7 GB peak
+# at 8 threads (runs/eco1.rst), so it runs at 8 and alone.
 ECO1_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(ECO1_DIR)/1_2_yosys.v \
 	flow/eco1.tcl flow/eco1_route.tcl scripts/eco_cone.py flow/config.mk flow/final_pre.tcl
 
@@ -104,7 +106,7 @@ eco1: route eco1-synth
 		echo "eco1: up to date"; \
 	else \
 		rm -f $$stamp; \
-		NUM_CORES=12 $(FLOW) eco1 && echo $$now > $$stamp; \
+		NUM_CORES=8 $(FLOW) eco1 && echo $$now > $$stamp; \
 	fi
 	@test -f build/eco1/stage.sha256
 

@@ -194,6 +194,15 @@ is about three times the 50,000-cell estimate (README).
        (``runs/views.rst`` section 10); the generator stops on a missing SPEF and on a
        missing reference (``runs/own_checks_negative.rst``)
      - passed on the 1.0 build; the 1.1 views run is pending
+   * - H-2
+     - The README names release 1.0 as the commit tagged ``v1.0``, but a tag does not reach
+       the repository that integration receives; only ``main`` does
+     - medium
+     - The README's release section names every release by its commit hash: 1.0 is
+       ``fa933cd`` (design, flow and scripts of ``7bb46f2``), 1.1 is the commit of the ECO 1
+       runs; the tag ``v1.0`` stays
+     - Read: README release section against ``git log``
+     - passed
    * - H-3
      - One SPEF is delivered without the reason, and without the RC corner of sign-off's
        slow and fast timing

@@ -135,3 +135,38 @@ with the run's LEF and SS Liberty and the shift file copied in as ``uhuru_sync_f
     FAIL  scan_en held at 1 (func mode)
     [ERROR FLW-0983] views_check: 3 checks failed at slow.
     (flow/run.sh exit 2)
+
+``scripts/eco_cone.py``
+-----------------------
+
+The ECO planner stops on a netlist pair that it cannot serve. Both runs are on the 1.0
+synthesis (``base/1_2_yosys.v``) of the fourth pass's build.
+
+The same netlist as old and new (no change):
+
+::
+
+    python3 scripts/eco_cone.py base/1_2_yosys.v base/1_2_yosys.v /tmp/plan_same.tcl
+    eco_cone: error: no register pin changes its function
+    (exit 1; no plan written)
+
+The ECO 1 synthesis with the inverter that drives the ``csr`` output ``s_axil_awready`` made a
+buffer (``INVx3_ASAP7_75t_SL`` to ``BUFx3_ASAP7_75t_SL``, ``/tmp/bad_output.v``):
+
+::
+
+    python3 scripts/eco_cone.py base/1_2_yosys.v /tmp/bad_output.v /tmp/plan_bad.tcl
+    eco_cone: error: csr$uhuru_sync.u_csr: output s_axil_awready changes its function; only register cones are handled
+    (exit 1; no plan written)
+
+On the unchanged ECO 1 synthesis the same command writes the plan of ``runs/eco1.rst``.
+
+Router violations after the ECO route
+-------------------------------------
+
+``flow/eco1_route.tcl`` stops with FLW-0991 when the router's report
+(``5_route_drc_eco1.rpt``) names a violation. The script was not run on a database that
+leaves one. Its count (``regexp -all -line {^violation type:}``) was run in ``tclsh`` on the
+report of the fourth pass's detailed route after iteration 5
+(``base/5_route_drc.rpt-5.rpt``, one Metal Spacing marker): it counted 1, as ``grep -c``
+does.
