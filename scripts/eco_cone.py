@@ -185,6 +185,17 @@ class Module:
         return pin in self.functions[self.cells[cell][0]]["out"]
 
 
+FUNCTION_RE = re.compile(r"^([A-Z0-9]+?)x(\d*p?\d+)f?_ASAP7_75t_[A-Z]+$")
+
+
+def function(master):
+    """A cell's logic function: its master without drive strength and Vt."""
+    match = FUNCTION_RE.match(master)
+    if not match:
+        fail(f"master {master} has no function name")
+    return match.group(1)
+
+
 def register_base(name):
     """A register's name without the $_..._ suffix that Yosys gives its type."""
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
@@ -304,10 +315,20 @@ def plan_module(name, old, new, lines, summary):
     copied = {}
     boundary = {}
 
+    def buffered(net):
+        """A net that a buffer of the new netlist drives."""
+        if net not in new.driver:
+            return False
+        cell, _ = new.driver[net]
+        return not new.is_register(cell) and function(new.cells[cell][0]) == "BUF"
+
     def visit(net):
         if net in copied or net in boundary:
             return
-        found = old_by_sig.get(new_sig.net(net))
+        # A buffer's output has its input's signature; it is copied, so that
+        # the new loads keep the fan-out tree that synthesis gave them
+        # instead of all landing on the one old net of that signature.
+        found = None if buffered(net) else old_by_sig.get(new_sig.net(net))
         if found:
             kind, old_net = found
             if kind == "load":

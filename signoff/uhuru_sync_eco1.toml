@@ -48,14 +48,18 @@ except = [
 # Bounds set from the plan that scripts/eco_cone.py writes from the patch's
 # synthesis (variant eco1, 1_2_yosys.v) before the ECO is placed:
 #   - 30 register pins change (snapshot_intercept_q[29:0]/D);
-#   - 72 cells to add (30 AO21x1, 30 OA211x2, 8 INVx1, 3 BUFx3, 1 NAND2x1);
+#   - 84 cells to add (30 AO21x1, 30 OA211x2, 8 INVx1, 15 buffers, 1 NAND2x1);
 #   - 67 old cells left without a load (the sweep's estimate);
-#   - 72 reused nets, 72 new nets and 30 old D nets: 174 nets touched.
+#   - 63 reused nets, 84 new nets and 30 old D nets: 177 nets touched.
 # Start cells never move. The router may also rip up neighbouring nets, so
-# the bound on nets_rerouted is twice the 174 touched nets.
+# the bound on nets_rerouted is twice the 177 touched nets.
+# (The planner first reused one old net for every buffer output of the same
+# signal; the development run then put 51 loads on one BUFx2 and missed the
+# slew limit on 57 pins. The planner now copies the synthesis's buffers, and
+# these bounds are those of the revised plan: runs/eco1.rst.)
 [[goal]]
 figure = "cells_added"
-max = 72
+max = 84
 
 [[goal]]
 figure = "cells_removed"
@@ -67,4 +71,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 348
+max = 354
