@@ -193,7 +193,7 @@ is about three times the 50,000-cell estimate (README).
        port slacks equal the block SDC's within 0.6 ps for setup at SS and hold at FF
        (``runs/views.rst`` section 10); the generator stops on a missing SPEF and on a
        missing reference (``runs/own_checks_negative.rst``)
-     - passed on the 1.0 build; the 1.1 views run is pending
+     - passed (1.0 build, and the 1.1 views of ``runs/eco1.rst`` section 9)
    * - H-2
      - The README names release 1.0 as the commit tagged ``v1.0``, but a tag does not reach
        the repository that integration receives; only ``main`` does
@@ -213,7 +213,7 @@ is about three times the 50,000-cell estimate (README).
      - Read: the platform folder, the flow's ``6_report.log``, ``signoff help timing``,
        sign-off's ``parasitics/SS.tcl`` and ``timing/MODE/CORNER/sta.tcl`` of the 1.0 run;
        ``cmp`` of its ``SS.spef``, ``TT.spef`` and ``FF.spef``: equal
-     - passed on the 1.0 run's records; the 1.1 sign-off's are pending
+     - passed
    * - H-4
      - ``runs/runs.rst`` gives the DRC count only in a sentence under the table
      - low
@@ -221,7 +221,17 @@ is about three times the 50,000-cell estimate (README).
        routed row's record; a dash before routing; the post-route ECO row says it has none
      - Figures read from ``routing.rst``, ``second_pass.rst``, ``third_pass.rst``,
        ``fourth_pass.rst`` and ``eco.rst``; ``python3 -m docutils runs/runs.rst``
-     - passed for the rows to the fourth pass; the 1.1 row is pending
+     - passed (ECO 1 rows added)
+   * - E-1
+     - A register reset test reads ``SESSION_HI`` after reset and gets an undefined value (X in
+       a four-state run): ``snapshot_intercept_q`` has no reset
+     - medium
+     - ECO 1: synchronous reset on the 30 snapshot flops (``eco/eco1/rtl.patch``), made on the
+       routed 1.0 database (``make eco1``)
+     - Bench ``reset_regs`` fails on 1.0 and passes on ECO 1; ``scripts/reset_x.sh`` fails on
+       the 1.0 netlists and passes on the ECO netlists; ECO 1 sign-off PASS
+       (``runs/eco1.rst``)
+     - passed
 
 2. Notes carried into the design
 ================================

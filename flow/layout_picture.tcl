@@ -5,6 +5,8 @@
 #   UHURU_ODB: database to draw; UHURU_PNG: picture to write
 #   UHURU_HIDE: layers to hide (default M2 to M9, every via and Pad)
 #   UHURU_RESOLUTION: um a pixel (default 0.25)
+#   UHURU_AREA: "x0 y0 x1 y1" in um, a part of the die (default the whole die)
+#   UHURU_HIGHLIGHT: instance name pattern to highlight (default none)
 
 read_db $::env(UHURU_ODB)
 
@@ -22,5 +24,12 @@ lappend options -display_option [list "Misc/Scale bar" true]
 set resolution 0.25
 if {[info exists ::env(UHURU_RESOLUTION)]} {
     set resolution $::env(UHURU_RESOLUTION)
+}
+if {[info exists ::env(UHURU_AREA)]} {
+    lappend options -area $::env(UHURU_AREA)
+}
+if {[info exists ::env(UHURU_HIGHLIGHT)]} {
+    set found [select -type Inst -name $::env(UHURU_HIGHLIGHT) -highlight 0]
+    puts "layout_picture: $found instances highlighted"
 }
 save_image {*}$options -resolution $resolution $::env(UHURU_PNG)

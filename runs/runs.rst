@@ -36,6 +36,8 @@ fourth placement     7bb46f2  placement  +10.2         --        --        --   
 fourth clock tree    7bb46f2  cts        +10.2 (flow)  --        +15 flow  --      --                --         ``scan_hold.rst``
 fourth global route  7bb46f2  grt        +6.6 (flow)   0         +15 flow  0       --                --         ``fourth_pass.rst``
 fourth routed pass   7bb46f2  route      +15.5         0         +8.9 FF   0       0 (48,164)        18,713     ``fourth_pass.rst``
+ECO 1 global route   360fd3d  eco grt    --            --        --        --      --                --         ``eco1.rst``
+ECO 1 routed         360fd3d  eco route  +16.4         0         +8.8 FF   --      0 (48,183)        18,716     ``eco1.rst``
 ===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC

@@ -14,3 +14,18 @@ uhuru_sync,setup_slack_ns,0.015541
 uhuru_sync,synth_cells,146538
 uhuru_sync,timed_endpoints,43202
 uhuru_sync,wire_length_um,653547
+uhuru_sync_eco1,bench_fit_cycles,58
+uhuru_sync_eco1,bench_latency_cycles,67
+uhuru_sync_eco1,bench_meas_cycles,569
+uhuru_sync_eco1,cell_area_um2,18715.7
+uhuru_sync_eco1,core_area_um2,45562.4
+uhuru_sync_eco1,die_area_um2,47477.1
+uhuru_sync_eco1,excepted_endpoints,0
+uhuru_sync_eco1,exceptions,2
+uhuru_sync_eco1,hold_slack_ns,0.008796
+uhuru_sync_eco1,period_ns,1
+uhuru_sync_eco1,power_mw,83.2059
+uhuru_sync_eco1,setup_slack_ns,0.016391
+uhuru_sync_eco1,synth_cells,146509
+uhuru_sync_eco1,timed_endpoints,43202
+uhuru_sync_eco1,wire_length_um,654728

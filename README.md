@@ -8,112 +8,124 @@ measurement. It is one flat block in ASAP7 at 1.0 GHz with eight `fakeram_256x64
 
 ![Routed layout](runs/route_layout.png)
 
-The picture is the routed block of the fourth pass (`runs/fourth_pass.rst`), as the flow's
-final report draws it. The eight SRAMs form four facing pairs in the east part, and the
-standard cells fill the rest.
+The picture is the routed block of release 1.1 (ECO 1, `runs/eco1.rst`), as the flow's final
+report draws it. The eight SRAMs form four facing pairs in the east part, and the standard
+cells fill the rest. `runs/eco1_cells.png` outlines the ECO's 84 cells in `u_csr`'s region.
 
 ## Status
 
-The design is **signed off**. `make signoff` on a clean checkout of commit `7bb46f2`, with an
-empty `build/`, ran the flow through GDS, passed every own measurement of `make measure`, and
-ended in **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults had
-nothing to judge). `make views` then built and read back the hand-off views from the same
-build. The record is `runs/fourth_pass.rst`; the check lines are in
-`runs/fourth_pass/signoff_verdicts.log`. The figures below come from that run. The pending
-list `signoff/pending` is empty. `signoff run --release` on the same build also passed
-(Release, below).
+Release 1.1 is **signed off**: ECO 1, made as a functional ECO on the signed-off 1.0 routed
+database, with its own sign-off configuration `signoff/uhuru_sync_eco1.toml`. ECO 1 changes
+one behaviour: after a reset, `SESSION_HI` reads 0 until the first `SESSION_LO` read (in 1.0
+it read an undefined value; `doc/interface.rst` section 6).
 
-RTL freeze is declared at commit `b2c0662`. Two RTL changes followed it, each for a finding:
-`rtl/fit_solve.sv` keeps the binary encoding of `op_kind` (sign-off's `rtl` check,
-`runs/routing.rst`), and lanes 1 to 3 of `angle_lane` and `corr_lane` lost an unread tag
-pipeline while the angle lanes' stage registers became plain vectors (review C-1 and C-2,
-`doc/design_review.rst`). The outline was frozen from the placed, scan-inserted netlist: die
-274.752 x 172.800 um (`die_area_um2` 47,477.1) and core 270.432 x 168.480 um
-(`flow/die_area.mk`).
+The release run (`runs/eco1.rst` section 5) was `make signoff` in a clean clone with an empty
+`build/`:
+- `make route` at `fa933cd` (04:08 to 05:45 UTC) rebuilt the 1.0 database; its `6_final.v`
+  equals the fourth pass's byte for byte.
+- The clone was then moved to `fb2c31a`, `5fa1005` and `360fd3d`, none of which touches an
+  input of the 1.0 stages, and `make signoff` ran: 1.0 measurements (pass) and sign-off, then
+  ECO 1 (synthesis, cone copy, route, report, GDS), its measurements (pass) and its sign-off:
+  **SIGNOFF PASS, 29 checks** (`runs/eco1/signoff_verdicts.log`).
+- The run was held three times with SIGSTOP while other jobs used the memory (26 min, 2 min,
+  4 min).
+- The 1.0 sign-off inside that `make signoff` ended in SIGNOFF FAIL: its `routing` check's
+  `openroad` was killed out of memory (exit -9) while two other sign-off runs ran on the
+  machine; all its other checks passed. Run again alone on the same build, the 1.0 sign-off
+  passed (28 checks, `runs/eco1/base_signoff_rerun_verdicts.log`), with the committed 1.0
+  figures of `runs/signoff.csv`.
+- `make views` on the same build built the 1.1 views and read them back at SS and FF.
+- `signoff run signoff/uhuru_sync_eco1.toml --release` on the same build: **SIGNOFF PASS, 30 checks, nothing open** (`runs/eco1/release_verdicts.log`).
 
-The targets are given against the fourth pass in the table below. "signoff" means the sign-off
-run of `make signoff` on `7bb46f2`; a script name means `make measure` on the same build.
+The pending lists `signoff/pending` and `tb/pending` are empty.
 
-| Target | Requirement | Measured | Run |
+The targets are given against the ECO 1 sign-off run in the table below. "signoff" means that
+run; a script name means `make measure VARIANT=eco1` of the same release run.
+
+| Target | Requirement | Measured (1.1) | Run |
 |---|---|---|---|
 | Sustained period, 512-tone measurement | at most 584 cycles | 569 cycles | signoff `bench`, `workload` |
 | Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff `bench`, `workload` |
-| Bench runs, RTL and both netlists | all pass | pass | signoff `bench`, `gatesim` |
+| Bench runs, RTL and both netlists | all pass | 11 of 11; gatesim 22 of 22 | signoff `bench`, `gatesim` |
+| `SESSION_HI` after reset | reads 0 | 0 (`reset_regs`; four-state run) | signoff `bench`, `scripts/reset_x.sh` |
 | Line / branch coverage | 90% / 90% | 99.4% / 98.5% | signoff `coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff `mutants` |
-| Setup slack, SS / TT / FF, func | at least 0 | +15.5 / +146.9 / +204.2 ps | signoff `slack` |
-| Setup slack, SS / TT / FF, shift | at least 0 | +4,799.0 / +4,847.1 / +4,868.7 ps | signoff `slack` |
-| Hold slack, SS / TT / FF, both modes | at least 0 | +27.3 / +17.4 / +8.9 ps | signoff `slack` |
-| Static IR drop per rail | at most 3% | 1.91% (13.3 mV) | signoff `ir` |
+| Setup slack, SS / TT / FF, func | at least 0 | +16.4 / +145.4 / +204.2 ps | signoff `slack` |
+| Setup slack, SS / TT / FF, shift | at least 0 | +4,798.5 / +4,846.6 / +4,868.2 ps | signoff `slack` |
+| Hold slack, SS / TT / FF, both modes | at least 0 | +27.1 / +17.2 / +8.8 ps | signoff `slack` |
+| Static IR drop per rail | at most 3% | 1.91% VSS (13.3 mV), 1.53% VDD | signoff `ir` |
 | Power, workload, TT | (figure) | 83.2 mW (SRAMs 29.4 mW, clock 11.5 mW, leakage 1.4 mW) | signoff `power` |
-| Placed cells | planned 150,000 (requirements: about 50,000) | 149,805 | signoff `placement` |
+| Placed cells | planned 150,000 (requirements: about 50,000) | 149,826 | signoff `placement` |
 | Die area | at most 47,477.2 um2 | 47,477.1 um2 | signoff `goals` |
-| Utilisation at freeze / routed | 52% | 51.8% / 53.8% | `runs/clock_tree.rst`, signoff |
-| Density, any 20 um window and any region | at most 60% | 58.4% / 51.4% | `scripts/check_floorplan.tcl` |
+| ECO size: cells added / removed / moved, nets rerouted | at most 84 / 67 / 0 / 354 (from the plan) | 84 / 63 / 0 / 350 | signoff `frozen`, `goals` |
+| Frozen: ports, pins, pin order, outline, clock tree, placement, M8, M9 | unchanged | unchanged | signoff `frozen` |
+| Density, any 20 um window | at most 60% | 58.4% | `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% | 16.5% | `scripts/check_floorplan.tcl` |
 | Signals on M1 to M7, every third M7 track free | held | 0 shapes on reserved tracks (5,084 M7 wires) | `scripts/check_m7_tracks.py` |
-| Router violations, DRC, LVS | 0, 0, pass | 0, 0 judged (48,164 stock markers), pass | signoff `routing`, `drc`, `lvs` |
-| Scan: 8 chains balanced within one flop, flush | held | 1,297 to 1,298 flops; flush passes | `scripts/check_floorplan.tcl`, `scripts/scan_flush.sh` |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0 judged (48,183 stock markers), pass | signoff `routing`, `drc`, `lvs` |
+| Scan: 8 chains, flush | held | 1,297 to 1,298 flops; flush passes | signoff `structure`, `scripts/scan_flush.sh` |
 | No unknown control output after reset | held | pass on both netlists | `scripts/reset_x.sh` |
-| `axi_clk` mean insertion against `core_clk` | within 25 ps | -9.0 ps SS, -13.3 ps FF | `scripts/clock_report.tcl` |
-| `core_clk` skew, clock slew, port skew | (figures) | 57.2 ps, 42.6 ps, 32.5 ps | signoff `clocks` |
-| CI time | aim 20 min | 15 min 40 s (`.ci/run`, clean clone of `63ef1ac`, empty HOME, idle machine) | review C-3 |
+| `axi_clk` mean insertion against `core_clk` | within 25 ps | -9.4 ps SS, -13.6 ps FF | `scripts/clock_report.tcl` |
+| `core_clk` skew, clock slew, port skew | (figures) | 57.0 ps, 42.6 ps, 32.6 ps | signoff `clocks` |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`), integration datasheet (`doc/integration.rst`).
-- Bit-exact Python model (`model/`), self-checking bench (`tb/uhuru_sync_tb.sv`, ten runs).
-- RTL of every unit at full size (`rtl/`), with `PHASOR_W` = 12.
-- Constraints for both modes (`flow/uhuru_sync.sdc`), and the flow from synthesis to GDS
-  with the project's hooks: floorplan, SRAM and pin placement, M7 reservation, power grid to
-  M9, scan swap and stitching by clock gate with port buffers, clock tree hooks with the
-  `axi_clk` balance, useful skew after global route (`flow/useful_skew.tcl`), and a post-route
-  ECO stage (`flow/eco.tcl`).
-- Closure by class (`runs/fourth_pass.rst`): hold at the input ports (`runs/hold_ports.rst`),
-  setup without useful skew on this pass, the density window that the scan chains' hold
-  buffers filled (`runs/scan_hold.rst`), the SLVT scan flop of the floorplan step's repair
-  (`flow/floorplan_pre.tcl`), electrical, DRC, LVS and IR at zero or within limits.
-- Review C-1 to C-4 (`doc/design_review.rst`).
-- Hand-off views from the signed-off build with their read-back (`runs/views.rst` section 9).
+  (`doc/design_review.rst`, rows H-1 to H-4 of the 1.0 hand-off), integration datasheet
+  (`doc/integration.rst`).
+- Bit-exact Python model (`model/`), self-checking bench (`tb/uhuru_sync_tb.sv`, ten runs; the
+  ECO's bench adds `reset_regs`).
+- RTL of every unit at full size (`rtl/`, the frozen 1.0 design), with `PHASOR_W` = 12; ECO 1
+  as a patch (`eco/eco1/`).
+- Constraints for both modes (`flow/uhuru_sync.sdc`), and the flow from synthesis to GDS with
+  the project's hooks: floorplan, SRAM and pin placement, M7 reservation, power grid to M9, scan
+  swap and stitching by clock gate, clock tree hooks with the `axi_clk` balance, useful skew
+  after global route.
+- Functional ECO stage (`make eco1`): cone planner by simulation signatures
+  (`scripts/eco_cone.py`), cone copy, sweep and locked placement (`flow/eco1.tcl`), route with
+  DRT-1231 retries (`flow/eco1_route.tcl`). The 1.0 timing ECO stage (`flow/eco.tcl`,
+  `make eco`) was removed: no pass needed it and its route never finished (`runs/eco.rst`).
+- Hand-off views of 1.1 with their read-back, one plain SDC per mode (`runs/eco1.rst`
+  section 9, `doc/integration.rst` section 9).
 - The project's own checks, each seen to fail once on a bad input
   (`runs/check_floorplan_negative.rst`, `runs/gate_checks_negative.rst`,
   `runs/own_checks_negative.rst`).
 
 Open:
-- `make signoff` does not run the ECO stage; `make eco` runs it on demand. The fourth pass
-  needed no ECO. The ECO stage's route was last tried on the first pass and stopped with
-  DRT-1231 (`runs/eco.rst`).
-- Clock tree: the register branches behind clock gates spread over 34 ps of mean insertion
-  at SS, and `core_clk` skew is 57.2 ps (`runs/clocks.rst`). Not changed.
-- The flow's layer RC is 10 to 18% high in capacitance on M2 to M4 against the extraction and
-  about twice on M5 and on isolated edge nets; the flow keeps a 40 ps input hold margin for
-  it instead of a calibrated model (`runs/hold_ports/rc_fit.txt`). That margin costs about
-  920 hold buffers on the inputs (`runs/scan_hold.rst`).
-- The scan chains' shift links within one clock gate still need about 1,400 hold buffers.
-- The flow extracts one parasitic corner, so the views hold one SPEF. The SDC is one file
-  whose mode is chosen by `SIGNOFF_MODE`.
-- Mutant 15 in the fit-record FIFO (`reserved_q[1]` stuck at 0) survives because two
-  reservations can never be outstanding (`doc/specification.rst` section 5.5).
-- Size: 149,805 placed cells, about three times the requirements' estimate (below).
-- A power-up from random flop contents rests on sign-off's `gatesim` only; the bench's reset
-  run covers the reset cases of `doc/specification.rst` section 7.
+- The delivered SDC files give `-max` delays from SS and `-min` delays from FF, so setup at FF
+  and hold at SS with them are off by the corners' insertion difference (118 to 144 ps): the
+  read-back shows -28.2 ps hold at SS that the block does not have (`doc/integration.rst`
+  section 9).
+- In shift mode the kit's Liberty gives 6,595 `core_clk` registers no rising clock arrival in
+  OpenSTA outside sign-off; the shift SDC's references are taken from the others
+  (`runs/views.rst` section 10). The cause was not traced.
+- The ECO copies whole changed cones: synthesis restructured the snapshot enable, so 84 cells
+  replace 63 rather than 30 gates being added. The ECO does not resize old cells.
+- The 1.0 sign-off of the release run's `make signoff` failed on memory (above); its pass comes
+  from the rerun alone on the same build.
+- Clock tree: gated register branches spread over 34 ps of mean insertion, and `core_clk` skew
+  is 57.0 ps (`runs/clocks.rst`). Not changed.
+- The flow keeps a 40 ps input hold margin instead of a calibrated RC model (about 920 hold
+  buffers), and same-gate scan links need about 1,400 hold buffers (`runs/scan_hold.rst`).
+- One SPEF: the kit provides one extraction rule file (`doc/integration.rst` section 9).
+- Mutant 15 (`reserved_q[1]` stuck at 0) survives: two reservations are never outstanding
+  (`doc/specification.rst` section 5.5).
+- Size: 149,826 placed cells, about three times the requirements' estimate (below).
+- LEF and Liberty are not committed, so `rebuilt` is N/A.
 
-## Release
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its design, flow and scripts are those of `7bb46f2`,
-from which the fourth pass was built; later commits change documents, run records and
-`runs/signoff.csv` only.
+Releases are named by commit on `main` (the tag `v1.0` also marks 1.0).
 
-- `make signoff` on a clean checkout of `7bb46f2`: SIGNOFF PASS, own measurements pass
-  (`runs/fourth_pass.rst`).
-- `make views` on the same build: every view built and read back (`runs/views.rst` section 9).
-- `signoff run signoff/uhuru_sync.toml --record` on the same build, checkout `d840c61`:
-  SIGNOFF PASS; it wrote `runs/signoff.csv`, whose figures equal the `make signoff` run's.
-- `signoff run signoff/uhuru_sync.toml --release` on the same build, checkout `63ef1ac`:
-  SIGNOFF PASS with 29 checks passed and nothing open
-  (`runs/fourth_pass/release_verdicts.log`).
+| Release | Commit | Design | Runs behind it |
+|---|---|---|---|
+| 1.0 | `fa933cd` | RTL, flow and scripts of `7bb46f2` | fourth pass: `make signoff` on a clean checkout of `7bb46f2`, SIGNOFF PASS; `--release` PASS (`runs/fourth_pass.rst`) |
+| 1.1 | RELEASE_COMMIT | 1.0 plus ECO 1 (`eco/eco1/`), on the 1.0 routed database | release run of `runs/eco1.rst`: ECO 1 SIGNOFF PASS, 29 checks; `--release` PASS; views read back |
+
+Both configurations record into `runs/signoff.csv` under their own names (`uhuru_sync` for
+1.0, `uhuru_sync_eco1` for 1.1): the `record` check and `--record` read and write only the rows
+of the running configuration, so neither overwrites the other's.
 
 ## Size against the estimate
 
@@ -150,13 +162,14 @@ The fourth pass placed 149,805 cells.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/gen/` generates the sine table |
+| `rtl/` | SystemVerilog of the 1.0 design, one module per file; `rtl/gen/` generates the sine table |
 | `tb/` | Top-level bench, gate-level benches, SRAM, clock-gate and flop models, vectors |
+| `eco/eco1/` | ECO 1: RTL and bench patches, `prepare.sh`, design description, bench and except helpers |
 | `model/` | Reference model, vector generator, model tests |
 | `tests/` | Unit benches against the model; hand-written probes in `tests/cases/` |
-| `flow/` | ORFS configuration, SDC, hook scripts and the ECO stage |
-| `scripts/` | The project's own checks and measurements |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `flow/` | ORFS configuration, SDC, hook scripts, the ECO 1 stage and the view SDC session |
+| `scripts/` | The project's own checks, measurements and the ECO planner |
+| `signoff/` | Sign-off configurations (1.0, ECO 1, shared settings), locked limits, pending list |
 | `doc/` | Specification, interface, integration notes, review table |
 | `runs/` | Run table, run records, reports and `signoff.csv` |
 
@@ -164,28 +177,29 @@ The fourth pass placed 149,805 cells.
 
 The project needs the installed `signoff` command (the sign-off tool; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
+`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3, `patch` and `rsync`.
 
 ## Commands
 
 - `.ci/run`: the CI entry point. It runs `make test`.
 - `make test`: model tests, vector check, unit benches, then side by side `signoff run --only
-  lock,design,bench,coverage,mutants` (6 jobs) and the flow through placement in variant
-  `ci` (8 threads, global placement without its timing and routability passes), followed by
-  `signoff run --early` on that database and `scripts/check_floorplan.tcl`.
+  lock,design,bench,coverage,mutants` of 1.0 and `--only lock,design,bench` of ECO 1 (6 jobs),
+  and the flow through placement in variant `ci` (8 threads), followed by `signoff run
+  --early` on that database and `scripts/check_floorplan.tcl`.
 - `make flow`: synthesis through detailed placement with reports.
-- `make route`: clock tree, global route, useful skew, detailed route, final report and GDS
-  (12 threads).
-- `make eco`: the post-route ECO stage on the routed block (variant `eco`); then
-  `make measure signoff VARIANT=eco`.
-- `make measure`: the project's own checks on the routed block, into `build/measure`. Every
-  step runs; the target fails at the end and names each miss in `build/measure/failed`.
-- `make signoff`: the flow, `make measure` and a whole sign-off run that records its figures
-  into `runs/signoff.csv`; it fails at the end if either missed. On a clean checkout of
-  `7bb46f2` it took 2 h 25 min (flow 1 h 47 min, measurements 10 min, sign-off 28 min).
-- `make views`: GDS, LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (one
-  session each), netlist, SPEF and SDC, into `build/views`; then the LEF's M7 check and a
-  read-back of LEF and Liberty on a one-instance top (`runs/views.rst`). After `make signoff`,
-  `make -o route -o flow views` builds them without revisiting the flow's stages.
+- `make route`: clock tree, global route, useful skew, detailed route, final report and GDS of
+  the 1.0 database (12 threads).
+- `make eco1`: ECO 1 on the routed 1.0 database (variant `eco1`; detailed route at 8 threads,
+  44.2 GB peak: run it alone). Redone only when its inputs' content changes.
+- `make measure [VARIANT=eco1]`: the project's own checks on the routed block, into
+  `build/measure` or `build/measure_eco1`. Every step runs; the target fails at the end and
+  names each miss in `failed`.
+- `make signoff`: the 1.0 flow, its measurements and sign-off, then ECO 1, its measurements and
+  sign-off, each sign-off with `--record`; it fails at the end if any step missed.
+- `make views`: the 1.1 views from the ECO 1 database into `build/views` (`VIEWS_VARIANT=base`
+  for 1.0's): GDS, LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (one
+  session each), netlist, SPEF, `uhuru_sync_func.sdc` and `uhuru_sync_shift.sdc`; then the LEF's
+  M7 check and the read-back on a one-instance top. After `make signoff`,
+  `make -o route -o eco1 views` builds them without revisiting the flow's stages.
 
 Every result goes under `build/`.
