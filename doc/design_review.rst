@@ -199,8 +199,8 @@ is about three times the 50,000-cell estimate (README).
        the repository that integration receives; only ``main`` does
      - medium
      - The README's release section names every release by its commit hash: 1.0 is
-       ``fa933cd`` (design, flow and scripts of ``7bb46f2``), 1.1 is the commit of the ECO 1
-       runs; the tag ``v1.0`` stays
+       ``fa933cd`` (design, flow and scripts of ``7bb46f2``), 1.1 is ``7271edb`` (ECO 1
+       scripts of ``360fd3d``); the tag ``v1.0`` stays
      - Read: README release section against ``git log``
      - passed
    * - H-3
