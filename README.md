@@ -123,6 +123,8 @@ Releases are named by commit on `main` (the tag `v1.0` also marks 1.0).
 | 1.0 | `fa933cd` | RTL, flow and scripts of `7bb46f2` | fourth pass: `make signoff` on a clean checkout of `7bb46f2`, SIGNOFF PASS; `--release` PASS (`runs/fourth_pass.rst`) |
 | 1.1 | `7271edb` | 1.0 plus ECO 1 (`eco/eco1/`), on the 1.0 routed database; ECO scripts of `360fd3d` | release run of `runs/eco1.rst`: ECO 1 SIGNOFF PASS, 29 checks; `--release` PASS; views read back |
 
+CI: `.ci/run` on a clean clone of `7271edb` with an empty HOME passed in 14 min 39 s.
+
 Both configurations record into `runs/signoff.csv` under their own names (`uhuru_sync` for
 1.0, `uhuru_sync_eco1` for 1.1): the `record` check and `--record` read and write only the rows
 of the running configuration, so neither overwrites the other's.
