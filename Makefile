@@ -148,6 +148,11 @@ measure: $(if $(filter eco1,$(VARIANT)),eco1,route)
 # the other's rows.
 # The route stage ran first, so the steps after it are told not to visit
 # it again (-o route).
+# A release run is run alone: a clean clone, an empty build/, started at the
+# beginning of a session with no other job on the machine, and neither
+# pulled nor held while it runs. The full and the ECO detailed route each
+# peak near 45 GB of the machine's 48 GB, and a sign-off run beside them was
+# killed for memory (exit -9) in the 1.1 release run.
 signoff: route
 	status=0; \
 	$(MAKE) -o route measure VARIANT=base || status=1; \
@@ -160,41 +165,21 @@ signoff: route
 	fi; \
 	exit $$status
 
-# Hand-off views into build/views (VIEWS=DIR elsewhere): LEF abstract with
-# every reserved M7 track open, Liberty at SS and FF (one session each),
-# final netlist, GDS, SPEF, and one plain SDC per mode (func, shift) written
-# by scripts/view_sdc.py from the view_sdc sessions at SS and FF. Then the
-# LEF's M7 check and the read-back into a top at both corners with the func
-# SDC; their logs go to $(VIEWS)/logs, the SDC sessions' outputs to $(VIEWS)/sdc.
-# The views are those of release 1.1, the ECO 1 database (VIEWS_VARIANT=base
+# Hand-off views into build/views (VIEWS=DIR elsewhere), by flow/views_all.sh:
+# LEF abstract with every reserved M7 track open, Liberty models of func and
+# shift at SS and FF (one session each), final netlist, GDS, SPEF, and one
+# plain SDC per mode whose port budgets count from one named register clock
+# pin per clock. Then the LEF's M7 check, the flat read-back (plain OpenSTA,
+# judged against the variant's sign-off timing, which must have run) and the
+# model read-back (judged against the flat one), per mode and corner.
+# The views are those of release 1.1's database, ECO 1 (VIEWS_VARIANT=base
 # gives 1.0's).
 VIEWS := $(CURDIR)/build/views
 VIEWS_VARIANT ?= eco1
+VIEWS_SIGNOFF = build/signoff/$(if $(filter base,$(VIEWS_VARIANT)),uhuru_sync,uhuru_sync_eco1)
 
-views: VARIANT = $(VIEWS_VARIANT)
 views: $(if $(filter base,$(VIEWS_VARIANT)),route,eco1)
-	mkdir -p $(VIEWS)/logs
-	for corner in slow fast; do \
-		UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) views FLOW_VARIANT=$(VARIANT) \
-			CORNERS=$$corner LOG_DIR=$(VIEWS)/logs || exit 1; \
-	done
-	rm -f $(VIEWS)/uhuru_sync.sdc $(VIEWS)/uhuru_sync_func.sdc $(VIEWS)/uhuru_sync_shift.sdc
-	for mode in func shift; do \
-		for corner in slow fast; do \
-			UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) view_sdc FLOW_VARIANT=$(VARIANT) \
-				CORNERS=$$corner VIEW_MODE=$$mode LOG_DIR=$(VIEWS)/logs || exit 1; \
-		done; \
-		python3 scripts/view_sdc.py $$mode $(VIEWS)/sdc $(VIEWS)/uhuru_sync_$$mode.sdc \
-			| tee $(VIEWS)/logs/view_sdc_$$mode.log || exit 1; \
-	done
-	cp $(FINAL)/6_final.gds $(VIEWS)/uhuru_sync.gds
-	cp $(FINAL)/6_final.v $(VIEWS)/uhuru_sync.v
-	cp $(FINAL)/6_final.spef $(VIEWS)/uhuru_sync.spef
-	python3 scripts/check_m7_lef.py $(VIEWS)/uhuru_sync.lef | tee $(VIEWS)/logs/m7_lef.log
-	for corner in slow fast; do \
-		UHURU_VIEWS_DIR=$(VIEWS) NUM_CORES=4 $(FLOW) views_check FLOW_VARIANT=$(VARIANT) \
-			CORNERS=$$corner LOG_DIR=$(VIEWS)/logs || exit 1; \
-	done
+	flow/views_all.sh $(VIEWS) $(VIEWS_VARIANT) $(CURDIR)/$(VIEWS_SIGNOFF)
 
 clean:
 	rm -rf build/flow build/signoff build/measure build/measure_eco1 build/views build/eco1

@@ -222,6 +222,55 @@ is about three times the 50,000-cell estimate (README).
      - Figures read from ``routing.rst``, ``second_pass.rst``, ``third_pass.rst``,
        ``fourth_pass.rst`` and ``eco.rst``; ``python3 -m docutils runs/runs.rst``
      - passed (ECO 1 rows added)
+   * - H-5
+     - The delivered SDC files fold the clock arrival into the port delays, ``-max`` from
+       SS and ``-min`` from FF: 118 to 144 ps off at the other corner, optimistic at the
+       outputs (read-back hold at SS -28.2 ps)
+     - high
+     - Each file states the budgets of ``doc/integration.rst`` section 5 with
+       ``-reference_pin`` on one register clock pin per clock, the same at every corner,
+       chosen by ``scripts/view_sdc.py`` nearest the mean early and late arrivals; pins and
+       offsets in section 9
+     - Flat read-back (plain ``sta``) in func and shift at SS and FF, judged against
+       sign-off's slack per port group (``runs/views_1_2.rst`` section 4); the 1.1 SDC fails
+       it (14 of 37 checks)
+     - passed (development build)
+   * - H-6
+     - The read-backs report negative slack and do not judge it
+     - medium
+     - ``scripts/readback_judge.py`` judges every check of both read-backs: flat against
+       sign-off within the reference pin's offset plus 2 ps; model against flat within the
+       stated tolerance; every slack at least 0
+     - ``make views``: flat passes in all four runs; model passes on slack and fails the
+       agreement at the input groups (25 to 58 ps, ``write_timing_model`` leaves the derates
+       out); listed in ``signoff/pending``
+     - open (model agreement)
+   * - H-7
+     - No timing model for scan shift: ``scan_in``, ``scan_out`` and ``scan_en`` cannot be
+       timed at 100 MHz by a top
+     - medium
+     - Four models, func and shift at SS and FF; the shift models leave ``scan_en`` free and
+       carry its setup and hold arcs
+     - Model read-back in shift at SS and FF times ``scan_in``, ``scan_out`` and ``scan_en``
+       (``runs/views_1_2.rst`` section 5)
+     - passed on slack; agreement as H-6
+   * - H-8
+     - In shift mode 6,595 registers get no rising clock arrival in plain OpenSTA
+     - medium
+     - Cause traced: with SE at 1 the condition ``ENA + !ENA*SE`` of the kit's ``ICGx*`` fall
+       arc is true, and OpenSTA then disables the unconditioned rise arc. The shift SDC sets
+       ``set_logic_dc`` on the 15 gates' SE pins; the shift models are written with it
+     - Shift read-backs count 0 of 10,380 registers without a rising arrival at SS and FF;
+       ``flow/view_sdc.tcl`` and ``flow/views.tcl`` stop on any
+     - passed
+   * - H-9
+     - The 1.1 release stands on a run pulled through four commits, held three times, with
+       one sign-off killed for memory
+     - medium
+     - The release run is one uninterrupted ``make signoff`` of the release commit on a clean
+       clone and an empty ``build/``, alone on the machine; README and ``Makefile`` say so
+     - Release run of 1.2
+     - open (not yet run)
    * - E-1
      - A register reset test reads ``SESSION_HI`` after reset and gets an undefined value (X in
        a four-state run): ``snapshot_intercept_q`` has no reset

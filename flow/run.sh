@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, view_sdc, views_check, eco1_synth, eco1, port_hold, ready_paths,
+#          views, view_sdc, readback_flat, views_check, eco1_synth, eco1, port_hold, ready_paths,
 #          hold_trace,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
@@ -154,9 +154,13 @@ case $stage in
         orfs do-gds FLOW_VARIANT=eco1 "$@"
         ;;
     views)
+        # One timing model (VIEW_MODE, CORNERS); the LEF with func slow
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         export UHURU_VIEWS_DIR=$(views_dir)
-        run_tcl "$flow_dir/views.tcl" "6_uhuru_views_$(make_arg CORNERS "$@")" "$@"
+        export VIEW_MODE=$(make_arg VIEW_MODE "$@")
+        corner=$(make_arg CORNERS "$@")
+        rm -f "$UHURU_VIEWS_DIR/uhuru_sync_${VIEW_MODE}_$corner.lib"
+        run_tcl "$flow_dir/views.tcl" "6_uhuru_views_${VIEW_MODE}_$corner" "$@"
         ;;
     view_sdc)
         # One mode and corner of the hand-off SDC; VIEW_MODE=func or shift
@@ -169,10 +173,30 @@ case $stage in
             "$UHURU_VIEWS_DIR/sdc/arrival_${VIEW_MODE}_$corner.txt"
         run_tcl "$flow_dir/view_sdc.tcl" "6_uhuru_view_sdc_${VIEW_MODE}_$corner" "$@"
         ;;
+    readback_flat)
+        # Plain OpenSTA on the delivered views at one mode and corner
+        # (VIEW_MODE, CORNERS); writes VIEWS/readback/flat_MODE_CORNER.tsv
+        corner=$(make_arg CORNERS "$@")
+        mode=$(make_arg VIEW_MODE "$@")
+        lib_var=$(echo "$corner" | tr '[:lower:]' '[:upper:]')_LIB_FILES
+        libs=$(orfs "print-$lib_var" "$@" | sed -n "s/^$lib_var: //p")
+        if [ -z "$libs" ]; then
+            echo "readback_flat: no Liberty files for corner '$corner'"
+            exit 1
+        fi
+        out=$(views_dir)/readback/flat_${mode}_$corner.tsv
+        mkdir -p "$(dirname "$out")"
+        rm -f "$out"
+        READBACK_MODE=$mode READBACK_CORNER=$corner READBACK_VIEWS=$(views_dir) \
+            READBACK_LIBS="$libs" READBACK_OUT=$out \
+            sta -no_splash -exit "$project_dir/scripts/readback_flat.tcl"
+        test -s "$out"
+        ;;
     views_check)
         # Read-back of the views at one corner; the log must end in a pass
         export UHURU_VIEWS_DIR=$(views_dir)
-        log=6_uhuru_views_check_$(make_arg CORNERS "$@")
+        export VIEW_MODE=$(make_arg VIEW_MODE "$@")
+        log=6_uhuru_views_check_${VIEW_MODE}_$(make_arg CORNERS "$@")
         log_dir=$(make_arg LOG_DIR "$@")
         log_dir=${log_dir:-$WORK_HOME/logs/asap7/uhuru_sync/$FLOW_VARIANT}
         run_tcl "$project_dir/scripts/views_check.tcl" "$log" "$@"

@@ -5,14 +5,19 @@
 #
 # Reads the routed block, its SPEF and flow/uhuru_sync.sdc in one sign-off
 # mode, as sign-off reads them: propagated clocks, derates, input driver.
-# Writes into UHURU_VIEWS_DIR/sdc:
+# In shift mode the clock gates' SE pins are then set to X (set_logic_dc):
+# with SE at 1, OpenSTA disables the kit's unconditioned CLK to GCLK rise arc
+# of ICGx* (doc/integration.rst section 9), and the gated registers would get
+# no rising clock. Writes into UHURU_VIEWS_DIR/sdc:
 # - effective_MODE_CORNER.sdc: the constraints as read (write_sdc), whose
-#   port delays name a reference register pin;
+#   port budgets scripts/view_sdc.py takes;
 # - arrival_MODE_CORNER.txt: for each clock, the mean clock arrival at its
-#   registers (early and late midway, then averaged), and the early and late
-#   arrival at each reference pin of the effective SDC, in ps; the number
-#   of registers left out; the database and SPEF read.
-# scripts/view_sdc.py turns these into the plain per-mode SDC.
+#   registers (early and late midway, then averaged), and each register clock
+#   pin's early, late and midway arrival, in ps; the number of registers
+#   without a rising clock arrival; the clock gates' SE pins set to X; the
+#   database and SPEF read.
+# scripts/view_sdc.py picks one reference pin per clock from these files and
+# writes the plain per-mode SDC files.
 # Stops with an error, and writes nothing, on a missing database or SPEF, a
 # session without clocks, or a clock that reaches no register.
 
@@ -43,6 +48,21 @@ read_db $odb
 read_spef $spef
 read_sdc $::env(UHURU_SDC)
 
+# Shift mode: the clock gates' SE pins to X, so that OpenSTA keeps their
+# rising clock arc (the setting that a top needs too; doc/integration.rst 9)
+set icg_se_pins {}
+if {$view_mode eq "shift"} {
+    foreach inst [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            lappend icg_se_pins [get_full_name [get_pins -of_objects $inst -filter "lib_pin_name == SE"]]
+        }
+    }
+    if {[llength $icg_se_pins] == 0} {
+        utl::error FLW 959 "Shift mode: no ICG clock gate found."
+    }
+    set_logic_dc [get_pins $icg_se_pins]
+}
+
 # The hand-off SDC is written in ps and fF, the block SDC's units
 if {abs([sta::unit_scale time] - 1e-12) > 1e-15 \
         || abs([sta::unit_scale capacitance] - 1e-15) > 1e-18} {
@@ -69,10 +89,10 @@ proc finite {value} {
 }
 
 # A register counts only where the clock's rising edge reaches it as a rising
-# transition. In shift mode the kit's clock-gate Liberty conditions that arc
-# on its enables, so the gated registers see only the falling transition and
-# are left out (a warning gives their number).
+# transition; one that gets none is counted and left out, and
+# scripts/view_sdc.py refuses a mode with any.
 set sums [dict create]
+set register_lines {}
 set counts [dict create]
 set no_arrival {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -95,11 +115,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     dict incr counts $name
     dict set sums $name [expr {[dict get $sums $name] + ($early + $late) / 2.0}]
+    lappend register_lines [format "register %s %s %.4f %.4f %.4f" \
+        $name [get_full_name $pin] $early $late [expr {($early + $late) / 2.0}]]
 }
 if {[llength $no_arrival] > 0} {
     utl::warn FLW 955 "$view_mode $view_corner: [llength $no_arrival] registers without a rising clock arrival, left out, e.g. [lindex $no_arrival 0]."
 }
 set lines [list "database $odb" "parasitics $spef" "left_out [llength $no_arrival]"]
+foreach pin $icg_se_pins {
+    lappend lines "logic_dc $pin"
+}
 foreach clock $clocks {
     set name [get_name $clock]
     if {![dict exists $counts $name]} {
@@ -112,28 +137,18 @@ foreach clock $clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Effective constraints and their reference pins
+# Effective constraints and the register arrivals
 # ----------------------------------------------------------------------------
 set out_dir $::env(UHURU_VIEWS_DIR)/sdc
 file mkdir $out_dir
 set effective $out_dir/effective_${view_mode}_${view_corner}.sdc
 set arrival   $out_dir/arrival_${view_mode}_${view_corner}.txt
 write_sdc -no_timestamp $effective.tmp
-
-set stream [open $effective.tmp]
-set text [read $stream]
-close $stream
-set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
-foreach ref $references {
-    regexp {\{([^\}]+)\}} $ref -> ref_name
-    set pin [get_pins $ref_name]
-    lappend lines [format "reference %s %.4f %.4f" $ref_name \
-        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-}
+set lines [concat $lines $register_lines]
 
 set stream [open $arrival.tmp w]
 puts $stream [join $lines "\n"]
 close $stream
 file rename -force $effective.tmp $effective
 file rename -force $arrival.tmp $arrival
-utl::info FLW 958 "Wrote [file tail $effective] and [file tail $arrival] ([llength $references] reference pins)."
+utl::info FLW 958 "Wrote [file tail $effective] and [file tail $arrival] ([llength $register_lines] registers)."

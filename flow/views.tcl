@@ -1,14 +1,23 @@
 # ============================================================================
 # views.tcl : hand-off timing view and abstract of the routed block
 # ============================================================================
-# Usage: UHURU_VIEWS_DIR=build/views flow/run.sh views CORNERS=slow|fast
+# Usage: UHURU_VIEWS_DIR=build/views flow/run.sh views CORNERS=slow|fast VIEW_MODE=func|shift
 #
-# One corner a session: with both loaded, the fast view takes the slow
-# clock-to-output. Func mode, propagated clocks, the final SPEF, no input
-# driver. The LEF abstract is written with the slow view: the tool's pins,
+# One mode and one corner a session: with both corners loaded, the fast view
+# takes the slow clock-to-output. Propagated clocks, the final SPEF, the
+# block's derates, no input driver (the model would count its delay into
+# every arc). Writes uhuru_sync_MODE_CORNER.lib.
+# Shift: scan_en is left free, so that the model carries its setup and hold
+# arcs at the shift clock; the clock gates' SE pins are set to X as in the
+# shift SDC, and every register must get a rising clock arrival.
+# The LEF abstract is written with the func slow view: the tool's pins,
 # and obstructions that keep every reserved M7 track open (abstract_obs).
 
-set ::env(SIGNOFF_MODE) func
+set view_mode $::env(VIEW_MODE)
+if {$view_mode ni {func shift}} {
+    utl::error FLW 943 "VIEW_MODE must be func or shift, not '$view_mode'."
+}
+set ::env(SIGNOFF_MODE) $view_mode
 set ::env(UHURU_VIEWS)  1
 set ::clock_tree_built  1
 
@@ -184,8 +193,38 @@ proc write_abstract {block path} {
 # write_timing_model counts the source latency in the model
 set_clock_latency -source 0 [all_clocks]
 
+if {$view_mode eq "shift"} {
+    # scan_en free: its arcs go into the model (the top holds it at 1 by its
+    # own case analysis, or times it at the shift clock)
+    unset_case_analysis [get_ports scan_en]
+    set icg_se_pins {}
+    foreach inst [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            lappend icg_se_pins [get_pins -of_objects $inst -filter "lib_pin_name == SE"]
+        }
+    }
+    set_logic_dc $icg_se_pins
+}
+
+# Every register must be clocked on its rising edge in the model
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || ![string is double -strict $late] || abs($late) > 1e6} {
+        incr unclocked
+    }
+}
+if {$unclocked > 0} {
+    utl::error FLW 944 "$view_mode $corner: $unclocked registers without a rising clock arrival."
+}
+utl::info FLW 945 "$view_mode $corner: every register has a rising clock arrival."
+
 file mkdir $::env(UHURU_VIEWS_DIR)
-write_timing_model -scene $corner $::env(UHURU_VIEWS_DIR)/uhuru_sync_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -scene $corner $::env(UHURU_VIEWS_DIR)/uhuru_sync_${view_mode}_$corner.lib
+if {$corner eq "slow" && $view_mode eq "func"} {
     write_abstract [ord::get_db_block] $::env(UHURU_VIEWS_DIR)/uhuru_sync.lef
 }

@@ -170,3 +170,18 @@ leaves one. Its count (``regexp -all -line {^violation type:}``) was run in ``tc
 report of the fourth pass's detailed route after iteration 5
 (``base/5_route_drc.rpt-5.rpt``, one Metal Spacing marker): it counted 1, as ``grep -c``
 does.
+
+View SDC and read-back checks
+-----------------------------
+
+Each was run on a bad input on the development build of the 1.1 database
+(``runs/views_1_2.rst`` section 7, logs under ``runs/views_1_2/``):
+
+* ``scripts/readback_judge.py flat`` on the flat read-back of the 1.1 func SDC at SS: FAIL,
+  14 of 37 checks (``negative_flat_sdc_1_1.log``).
+* ``scripts/readback_judge.py model`` with one model slack set to -5.0 ps: FAIL, exit 1
+  (``negative_model_judge.log``).
+* ``scripts/view_sdc.py`` with 6,603 registers without a rising arrival in one session's
+  file: error, exit 1, no SDC written (``negative_view_sdc.log``).
+* ``scripts/readback_flat.tcl`` with a missing Liberty file: error, ``sta`` exit 1, no file
+  written.

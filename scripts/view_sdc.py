@@ -1,24 +1,31 @@
 #!/usr/bin/env python3
-"""Write the plain hand-off SDC of one mode from flow/view_sdc.tcl's outputs.
+"""Write the plain hand-off SDC files of both modes from flow/view_sdc.tcl's outputs.
 
-Usage: python3 scripts/view_sdc.py MODE WORK_DIR OUT_SDC
+Usage: python3 scripts/view_sdc.py WORK_DIR OUT_DIR
 
-MODE is func or shift. WORK_DIR holds effective_MODE_CORNER.sdc and
-arrival_MODE_CORNER.txt for the corners slow and fast. Each port delay of
-the block SDC names a reference register pin; here it becomes a number
-against the ideal clock edge at the block's clock port: -max delays with
-the reference pin's arrival at SS, -min delays with it at FF, each arrival
-on the side that sign-off times (late for -max, early for -min). Exits 1, writing nothing, on a missing file,
-a line it does not know, a delay without a measured reference, or budgets
-that differ between the corners.
+WORK_DIR holds effective_MODE_CORNER.sdc and arrival_MODE_CORNER.txt for the
+modes func and shift and the corners slow and fast. For each clock, one
+register clock pin is the reference of every port delay in both files: the
+pin whose midway arrival lies nearest the clock's mean arrival at the worst of
+the four sessions (sign-off's at_mean_arrival ranks pins the same way within
+one session). Each port delay is the budget as the block SDC states it,
+against that pin, so no number depends on the corner. Writes
+OUT_DIR/uhuru_sync_func.sdc, OUT_DIR/uhuru_sync_shift.sdc and
+WORK_DIR/reference.txt (the pins, the means and each pin's offset from the
+mean, for the read-backs and the documents).
+
+Exits 1, writing nothing, on a missing file, a line it does not know, a
+register without a rising clock arrival, budgets or settings that differ
+between the corners, or a clock without a pin in all four sessions.
 """
 
-import math
 import os
 import re
 import sys
 
+MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
+CORNER_NAME = {"slow": "SS", "fast": "FF"}
 
 DELAY = re.compile(
     r"^(set_input_delay|set_output_delay) (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] "
@@ -30,8 +37,9 @@ LOAD = re.compile(r"^set_load -pin_load ([0-9.]+) \[get_ports \{([^}]+)\}\]$")
 DRIVER = re.compile(
     r"^set_driving_cell -lib_cell (\S+) -pin \{(\S+)\} -input_transition_rise 0\.0+ "
     r"-input_transition_fall 0\.0+ \[get_ports \{([^}]+)\}\]$")
-# Left out of the hand-off SDC, with the reason written into its header
-DROPPED = re.compile(r"^(current_design|set_propagated_clock|set_timing_derate) ")
+# Left out of the hand-off SDC, with the reason written into its header;
+# set_logic_dc comes back from the arrival file's list.
+DROPPED = re.compile(r"^(current_design|set_propagated_clock|set_timing_derate|set_logic_dc) ")
 
 
 class ViewError(Exception):
@@ -46,22 +54,27 @@ def read_lines(path):
 
 
 def read_arrivals(path):
-    """{'mean': {clock: ps}, 'reference': {pin: (early, late) ps}, 'inputs': [odb, spef]}"""
-    found = {"mean": {}, "reference": {}, "inputs": [], "left_out": None}
+    """Means, register arrivals, SE pins set to X and the inputs of one session."""
+    found = {"mean": {}, "registers": {}, "logic_dc": [], "inputs": [], "left_out": None}
     for line in read_lines(path):
         words = line.split()
         if len(words) == 2 and words[0] in ("database", "parasitics"):
             found["inputs"].append(words[1])
         elif len(words) == 2 and words[0] == "left_out":
             found["left_out"] = int(words[1])
+        elif len(words) == 2 and words[0] == "logic_dc":
+            found["logic_dc"].append(words[1])
         elif len(words) == 4 and words[0] == "mean":
-            found["mean"][words[1]] = float(words[3])
-        elif len(words) == 4 and words[0] == "reference":
-            found["reference"][words[1]] = (float(words[2]), float(words[3]))
+            found["mean"][words[1]] = (int(words[2]), float(words[3]))
+        elif len(words) == 6 and words[0] == "register":
+            clock, pin = words[1], words[2]
+            found["registers"].setdefault(clock, {})[pin] = tuple(float(w) for w in words[3:6])
         else:
             raise ViewError(f"{path}: unknown line '{line}'")
     if not found["mean"] or found["left_out"] is None:
         raise ViewError(f"{path}: no clock arrival or no count of registers left out")
+    if found["left_out"] != 0:
+        raise ViewError(f"{path}: {found['left_out']} registers without a rising clock arrival")
     return found
 
 
@@ -75,11 +88,11 @@ def read_effective(path):
         if DROPPED.match(line):
             found["dropped"].add(line.split()[0])
         elif match := DELAY.match(line):
-            command, value, clock, side, pin, port = match.groups()
+            command, value, clock, side, _pin, port = match.groups()
             key = (command, port, side)
             if key in found["delays"]:
                 raise ViewError(f"{path}: {port} has two {side} delays; one clock a port expected")
-            found["delays"][key] = (clock, float(value), pin)
+            found["delays"][key] = (clock, float(value))
         elif match := CLOCK.match(line):
             found["clocks"].append(match.groups())
         elif match := UNCERTAINTY.match(line):
@@ -99,24 +112,51 @@ def read_effective(path):
     return found
 
 
-def bound(value, up):
-    """Round to 0.1 ps away from the optimistic side."""
-    scaled = value * 10.0
-    return (math.ceil(scaled - 1e-6) if up else math.floor(scaled + 1e-6)) / 10.0
+def register_means(session, clock):
+    """Mean early, late and midway arrival over the clock's registers in one session."""
+    values = list(session["registers"][clock].values())
+    count = len(values)
+    return tuple(sum(v[i] for v in values) / count for i in range(3))
 
 
-def number(command, side, budget, arrival):
-    """The delay against the clock edge at the port, and the arrival side used.
+def pick_references(arrivals):
+    """{clock: (pin, {(mode, corner): offsets})}
 
-    OpenSTA times a delay with a reference pin from that pin's late arrival
-    for -max and its early arrival for -min, at inputs and outputs alike.
-    """
-    early, late = arrival
-    reference = late if side == "max" else early
-    used = "late" if side == "max" else "early"
-    if command == "set_input_delay":
-        return bound(budget + reference, side == "max"), used
-    return bound(budget - reference, side == "max"), used
+    offsets = (mid, early, late, mean, mean_early, mean_late): the pin's
+    midway arrival against the mean, its early and late arrival against the
+    means of the early and late arrivals, and those means, in ps. The pin
+    ranked first has the smallest early or late offset at the worst of the
+    four sessions, since OpenSTA times a delay from the reference pin's late
+    arrival (-max) or early arrival (-min)."""
+    sessions = [(m, c) for m in MODES for c in CORNERS]
+    clocks = set(arrivals[sessions[0]]["mean"])
+    for key in sessions:
+        if set(arrivals[key]["mean"]) != clocks:
+            raise ViewError(f"clocks differ between sessions: {key}")
+    chosen = {}
+    for clock in sorted(clocks):
+        pins = set.intersection(*(set(arrivals[k]["registers"].get(clock, {})) for k in sessions))
+        if not pins:
+            raise ViewError(f"{clock}: no register clock pin in all four sessions")
+        means = {k: register_means(arrivals[k], clock) for k in sessions}
+        for key in sessions:
+            if abs(means[key][2] - arrivals[key]["mean"][clock][1]) > 0.01:
+                raise ViewError(f"{clock} {key}: the registers' mean differs from the session's")
+        ranked = []
+        for pin in sorted(pins):
+            worst = 0.0
+            for key in sessions:
+                early, late, _ = arrivals[key]["registers"][clock][pin]
+                worst = max(worst, abs(early - means[key][0]), abs(late - means[key][1]))
+            ranked.append((worst, pin))
+        _, pin = min(ranked)
+        offsets = {}
+        for key in sessions:
+            early, late, mid = arrivals[key]["registers"][clock][pin]
+            mean_early, mean_late, mean = means[key]
+            offsets[key] = (mid - mean, early - mean_early, late - mean_late, mean, mean_early, mean_late)
+        chosen[clock] = (pin, offsets)
+    return chosen
 
 
 def grouped(pairs):
@@ -135,105 +175,138 @@ def ports_text(ports, per_line=6):
     return "[get_ports { \\\n    " + " \\\n    ".join(rows) + "}]"
 
 
-def build(mode, work_dir):
-    effective = {c: read_effective(os.path.join(work_dir, f"effective_{mode}_{c}.sdc")) for c in CORNERS}
-    arrivals = {c: read_arrivals(os.path.join(work_dir, f"arrival_{mode}_{c}.txt")) for c in CORNERS}
-    slow, fast = effective["slow"], effective["fast"]
-    for kind in ("clocks", "uncertainty", "case", "load", "driver"):
+def pins_text(pins):
+    return "[get_pins { \\\n    " + " \\\n    ".join(pins) + "}]"
+
+
+def check_mode(mode, effective):
+    slow, fast = effective[(mode, "slow")], effective[(mode, "fast")]
+    for kind in ("clocks", "uncertainty", "case", "load", "driver", "delays"):
         if slow[kind] != fast[kind]:
-            raise ViewError(f"{kind} differ between the slow and fast sessions")
-    budgets = {c: {k: v[:2] for k, v in effective[c]["delays"].items()} for c in CORNERS}
-    if budgets["slow"] != budgets["fast"]:
-        raise ViewError("port budgets differ between the slow and fast sessions")
-
-    delays = []
-    for key in sorted(slow["delays"]):
-        command, port, side = key
-        corner = "slow" if side == "max" else "fast"
-        clock, budget, pin = effective[corner]["delays"][key]
-        if pin not in arrivals[corner]["reference"]:
-            raise ViewError(f"no measured arrival at reference pin {pin} ({corner})")
-        value, used = number(command, side, budget, arrivals[corner]["reference"][pin])
-        delays.append((port, (command, clock, side, value, budget, corner, pin, used)))
-    return slow, arrivals, delays
+            raise ViewError(f"{mode}: {kind} differ between the slow and fast sessions")
+    return slow
 
 
-def render(mode, slow, arrivals, delays, sources):
+def render(mode, constraints, arrivals, chosen):
+    slow_arrivals = arrivals[(mode, "slow")]
     lines = [
         f"# uhuru_sync_{mode}.sdc : constraints of uhuru_sync in {mode} mode, as a top reads them",
         "# Generated by scripts/view_sdc.py (make views) from flow/view_sdc.tcl's sessions",
         "# on the routed block; do not edit. Database and parasitics read:",
     ]
-    lines += [f"#   {path}" for path in sources]
+    lines += [f"#   {path}" for path in slow_arrivals["inputs"]]
     lines += [
         "#",
         "# Plain SDC: no Tcl variables, no sourced file, no environment variable.",
-        "# Units: ps and fF. Clocks are ideal here; a top propagates its own.",
-        "# Port delays count from the ideal clock edge at the block's clock port.",
-        "# Each is the budget of doc/integration.rst section 5 plus (inputs) or",
-        "# minus (outputs) the clock arrival at the register clock pin nearest the",
-        "# mean arrival as sign-off times it (late for -max, early for -min):",
-        "# -max delays at SS, -min delays at FF.",
-        "# Setup at FF and hold at SS with these numbers are off by the difference",
-        "# of the SS and FF arrivals below (doc/integration.rst section 9).",
-        "# Left out: the block's on-chip-variation derates and propagated clocks",
-        "# (the top sets its own).",
-        "#",
+        "# Units: ps and fF. The same file serves every corner.",
+        "# Port delays are the specification's budgets, counted from the clock's",
+        "# arrival at one register clock pin of the block (-reference_pin), the",
+        "# register nearest the mean clock arrival that sign-off counts budgets from.",
+        "# Read it with propagated clocks. The pin's early and late arrival against",
+        "# the means of all registers' early and late arrivals (doc/integration.rst",
+        "# section 9):",
     ]
-    for corner in CORNERS:
-        for clock, mean in arrivals[corner]["mean"].items():
-            lines.append(f"# Mean arrival of {clock} at {corner}: {mean:.1f} ps")
-        left_out = arrivals[corner]["left_out"]
-        if left_out:
-            lines.append(f"# Registers without a rising clock arrival at {corner}, left out of the mean: {left_out}")
-    for corner in CORNERS:
-        for pin, (early, late) in arrivals[corner]["reference"].items():
-            lines.append(f"# Reference at {corner}: {pin} early {early:.1f} ps, late {late:.1f} ps")
-    lines += ["", "set_units -time ps -capacitance fF", "", "# Clocks"]
-    for name, period, port in slow["clocks"]:
+    for clock, (pin, offsets) in sorted(chosen.items()):
+        lines.append(f"#   {clock}: {pin}")
+        for corner in CORNERS:
+            mid, early, late, mean, mean_early, mean_late = offsets[(mode, corner)]
+            lines.append(f"#     {CORNER_NAME[corner]}: mean {mean:.1f} ps (early {mean_early:.1f}, "
+                         f"late {mean_late:.1f}); pin early {early:+.1f} ps, late {late:+.1f} ps")
+    lines += [
+        "# Left out: the block's on-chip-variation derates and set_propagated_clock",
+        "# (the top sets its own: doc/integration.rst section 9).",
+        "",
+        "set_units -time ps -capacitance fF",
+        "",
+        "# Clocks",
+    ]
+    for name, period, port in constraints["clocks"]:
         half = float(period) / 2.0
         lines.append(f"create_clock -name {name} -period {float(period):g} "
                      f"-waveform {{0 {half:g}}} [get_ports {{{port}}}]")
-    for side, value, clock in slow["uncertainty"]:
+    for side, value, clock in constraints["uncertainty"]:
         lines.append(f"set_clock_uncertainty -{side} {float(value):g} [get_clocks {{{clock}}}]")
     lines += ["", "# Mode"]
-    for value, port in slow["case"]:
+    for value, port in constraints["case"]:
         meaning = "scan shift off" if value == "0" else "scan shift: every scan flop takes SI"
         lines.append(f"# {mode}: {meaning}")
         lines.append(f"set_case_analysis {value} [get_ports {{{port}}}]")
+    logic_dc = slow_arrivals["logic_dc"]
+    if logic_dc != arrivals[(mode, "fast")]["logic_dc"]:
+        raise ViewError(f"{mode}: the clock gates set to X differ between the corners")
+    if logic_dc:
+        lines += [
+            "# The clock gates' SE pins are X for timing, not 1. With SE at 1 OpenSTA",
+            "# disables the unconditioned CLK->GCLK rise arc of the kit's ICGx* cells,",
+            "# since their conditional fall arc 'ENA + !ENA*SE' is then true, and the",
+            "# gated registers would get no rising clock (doc/integration.rst section 9).",
+            f"set_logic_dc {pins_text(logic_dc)}",
+        ]
     lines += ["", "# Port environment (doc/integration.rst section 5)"]
-    for (cell, pin), ports in grouped([(p, v) for p, v in slow["driver"].items()]):
+    for (cell, pin), ports in grouped(list(constraints["driver"].items())):
         lines.append(f"set_driving_cell -lib_cell {cell} -pin {pin} {ports_text(ports)}")
-    for load, ports in grouped([(p, v) for p, v in slow["load"].items()]):
+    for load, ports in grouped(list(constraints["load"].items())):
         lines.append(f"set_load -pin_load {float(load):g} {ports_text(ports)}")
-    lines += ["", "# Port delays: budget, clock, corner and reference side in each comment"]
-    for (command, clock, side, value, budget, corner, pin, used), ports in grouped(delays):
-        lines.append(f"# {budget:g} ps budget, {clock} {used} arrival at {corner}")
-        lines.append(f"{command} -clock {clock} -{side} {value:.1f} {ports_text(ports)}")
+    lines += ["", "# Port budgets against the reference pin of their clock"]
+    pairs = []
+    for key in sorted(constraints["delays"]):
+        command, port, side = key
+        clock, budget = constraints["delays"][key]
+        pairs.append((port, (command, clock, side, budget)))
+    for (command, clock, side, budget), ports in grouped(pairs):
+        pin = chosen[clock][0]
+        lines.append(f"{command} -clock {clock} -reference_pin [get_pins {{{pin}}}] "
+                     f"-{side} {budget:g} {ports_text(ports)}")
+    return "\n".join(lines) + "\n", len(pairs)
+
+
+def reference_text(chosen, arrivals):
+    lines = ["# reference.txt : reference pins of the hand-off SDC files",
+             "# Generated by scripts/view_sdc.py; offsets in ps against the mean clock arrival.",
+             "# reference CLOCK PIN",
+             "# offset MODE CORNER CLOCK MID EARLY LATE MEAN MEAN_EARLY MEAN_LATE REGISTERS",
+             "# MID against MEAN, EARLY against MEAN_EARLY, LATE against MEAN_LATE"]
+    for clock, (pin, offsets) in sorted(chosen.items()):
+        lines.append(f"reference {clock} {pin}")
+        for (mode, corner), values in sorted(offsets.items()):
+            count = arrivals[(mode, corner)]["mean"][clock][0]
+            figures = " ".join(f"{v:.4f}" for v in values)
+            lines.append(f"offset {mode} {corner} {clock} {figures} {count}")
     return "\n".join(lines) + "\n"
 
 
+def write(path, text):
+    with open(path + ".tmp", "w") as stream:
+        stream.write(text)
+    os.replace(path + ".tmp", path)
+
+
 def main(argv):
-    if len(argv) != 4 or argv[1] not in ("func", "shift"):
+    if len(argv) != 3:
         print(__doc__.split("\n\n")[1], file=sys.stderr)
         return 2
-    mode, work_dir, out = argv[1:]
+    work_dir, out_dir = argv[1:]
     try:
-        slow, arrivals, delays = build(mode, work_dir)
+        keys = [(m, c) for m in MODES for c in CORNERS]
+        effective = {k: read_effective(os.path.join(work_dir, f"effective_{k[0]}_{k[1]}.sdc")) for k in keys}
+        arrivals = {k: read_arrivals(os.path.join(work_dir, f"arrival_{k[0]}_{k[1]}.txt")) for k in keys}
+        if not arrivals[("func", "slow")]["inputs"]:
+            raise ViewError("no database or parasitics named in the func slow session")
+        chosen = pick_references(arrivals)
+        texts = {}
+        for mode in MODES:
+            texts[mode] = render(mode, check_mode(mode, effective), arrivals, chosen)
     except ViewError as error:
         print(f"view_sdc: error: {error}", file=sys.stderr)
         return 1
-    sources = arrivals["slow"]["inputs"]
-    if not sources:
-        print("view_sdc: error: no database or parasitics named in the slow session", file=sys.stderr)
-        return 1
-    text = render(mode, slow, arrivals, delays, sources)
-    with open(out + ".tmp", "w") as stream:
-        stream.write(text)
-    os.replace(out + ".tmp", out)
-    inputs = sum(1 for _, d in delays if d[0] == "set_input_delay")
-    outputs = len(delays) - inputs
-    print(f"view_sdc: {out}: {len(slow['clocks'])} clocks, {inputs} input and {outputs} output delays")
+    for mode in MODES:
+        out = os.path.join(out_dir, f"uhuru_sync_{mode}.sdc")
+        write(out, texts[mode][0])
+        print(f"view_sdc: {out}: {texts[mode][1]} port delays")
+    write(os.path.join(work_dir, "reference.txt"), reference_text(chosen, arrivals))
+    for clock, (pin, offsets) in sorted(chosen.items()):
+        worst = max(max(abs(o[1]), abs(o[2])) for o in offsets.values())
+        print(f"view_sdc: {clock} reference {pin}, early and late at most {worst:.2f} ps from the means")
     return 0
 
 

@@ -1,28 +1,37 @@
 # ============================================================================
 # views_check.tcl : read the hand-off views back into a top
 # ============================================================================
-# Usage: UHURU_VIEWS_DIR=build/views flow/run.sh views_check CORNERS=slow|fast
+# Usage: UHURU_VIEWS_DIR=build/views flow/run.sh views_check CORNERS=slow|fast VIEW_MODE=func|shift
 #
-# Reads the tech, cell and SRAM LEFs of the platform and its cell Liberty at
-# one corner, the block's LEF abstract, its Liberty model at that corner and
-# its func-mode SDC (uhuru_sync_func.sdc, the model's mode). Writes a top with one
-# uhuru_sync instance (uhuru_sync_top.v in the views folder), links it,
-# places the instance at (0,0) unmirrored and times it through the model
-# with that SDC as delivered. Fails on a missing view, a wrong outline, a
+# The model read-back. Reads the tech, cell and SRAM LEFs of the platform and
+# its cell Liberty at one corner, the block's LEF abstract and its Liberty
+# model of the mode at that corner. Writes a top with one uhuru_sync instance
+# (uhuru_sync_top.v in the views folder), links it, places the instance at
+# (0,0) unmirrored and times it through the model with the top SDC of
+# scripts/model_top_sdc.py (readback/model_top_MODE_CORNER.sdc: budgets plus
+# the mean insertion delay, against the ideal clock edge at the block's pins).
+# Writes the worst setup and hold slack of each port group to
+# readback/model_MODE_CORNER.tsv, which scripts/readback_judge.py judges
+# against the flat read-back. Fails on a missing view, a wrong outline, a
 # signal pin off the edge, a supply pin off M9, a link error, an SDC that
-# does not read or lacks a clock or its case analysis, or a missing timing
-# path; the slack figures are reported, not judged. The last line is
-# "views_check: pass" only if every check passed.
+# does not read or lacks a clock or its mode setting, or no timed path. The
+# last line is "views_check: pass" only if every check passed.
 
 set views  $::env(UHURU_VIEWS_DIR)
 set corner $::env(CORNERS)
+set mode   $::env(VIEW_MODE)
 if {[llength $corner] != 1} {
     utl::error FLW 980 "Check exactly one corner (CORNERS=slow or CORNERS=fast)."
 }
+if {$mode ni {func shift}} {
+    utl::error FLW 984 "VIEW_MODE must be func or shift, not '$mode'."
+}
 set block_lef "$views/uhuru_sync.lef"
-set block_lib "$views/uhuru_sync_$corner.lib"
-set block_sdc "$views/uhuru_sync_func.sdc"
-foreach file [list $block_lef $block_lib $block_sdc] {
+set block_lib "$views/uhuru_sync_${mode}_$corner.lib"
+set top_sdc   "$views/readback/model_top_${mode}_$corner.sdc"
+set out_tsv   "$views/readback/model_${mode}_$corner.tsv"
+file delete -force $out_tsv
+foreach file [list $block_lef $block_lib $top_sdc] {
     if {![file readable $file]} {
         utl::error FLW 981 "Missing view $file."
     }
@@ -177,40 +186,79 @@ verdict [expr {[llength $no_lib] == 0}] \
     "LEF signal pins without a Liberty pin: [llength $no_lib] [lrange $no_lib 0 4]"
 
 # ----------------------------------------------------------------------------
-# Timing through the model, with the delivered func-mode SDC
+# Timing through the model, with the model read-back's top SDC
 # ----------------------------------------------------------------------------
-# The SDC is plain and in ps and fF, the model's units; its port delays
-# count from the clock edge at the clock ports (doc/integration.rst).
-read_sdc $block_sdc
-# Propagated, as in a top after its tree: under ideal clocks OpenSTA leaves a
-# model's clock tree delay out of its arcs, and the SDC's delays count it in.
-set_propagated_clock [all_clocks]
+read_sdc $top_sdc
 
-foreach clock {core_clk axi_clk} period {1000 2000} {
+set periods [expr {$mode eq "func" ? {1000 2000} : {10000 10000}}]
+foreach clock {core_clk axi_clk} period $periods {
     set found [get_clocks -quiet $clock]
     set read_period [expr {[llength $found] == 1 ? [get_property $found period] : -1}]
-    verdict [expr {$read_period == $period}] "$clock from [file tail $block_sdc]: period $read_period ps"
+    verdict [expr {$read_period == $period}] "$clock from [file tail $top_sdc]: period $read_period ps"
+    verdict [expr {[llength $found] == 1 && [get_property $found is_propagated]}] "$clock propagated"
 }
 set scan_en_value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
-verdict [expr {$scan_en_value eq "0"}] "scan_en held at $scan_en_value (func mode)"
+set expected [expr {$mode eq "func" ? "0" : "X"}]
+verdict [expr {$scan_en_value eq $expected}] "scan_en at $scan_en_value ($mode mode: $expected)"
 
 check_setup -verbose
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-verdict [expr {abs($setup) < 1e6 && abs($hold) < 1e6}] "timed paths through the model at $corner"
-puts [format "views_check: %s worst setup %.1f ps, worst hold %.1f ps, TNS setup %.1f ps, hold %.1f ps" \
-    $corner $setup $hold $setup_tns $hold_tns]
+# Port groups, as scripts/readback_flat.tcl names them
+set groups {
+    csi_in       in  {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}
+    csi_ready    out {s_axis_tready}
+    dma_out      out {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid m_fit_tdata[*] m_fit_tvalid}
+    dma_ready    in  {m_axis_tready m_fit_tready}
+    axil_in      in  {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}
+    axil_out     out {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}
+    reset_in     in  {rst_n}
+    scan_in      in  {scan_in[*]}
+    scan_out     out {scan_out[*]}
+}
+if {$mode eq "shift"} {
+    lappend groups scan_en in {scan_en}
+}
+
+proc worst_path {direction ports delay} {
+    set side [expr {$direction eq "in" ? "-from" : "-to"}]
+    set paths [find_timing_paths $side [get_ports $ports] -path_delay $delay \
+        -group_path_count 1 -sort_by_slack]
+    set best ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$best eq "" || $slack < [lindex $best 0]} {
+            set best [list $slack [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    return $best
+}
+
+set lines [list "mode\t$mode" "corner\t$corner" "sdc\t$top_sdc" "lib\t$block_lib" \
+    "registers\t0" "unclocked\t0"]
+set timed 0
+foreach {name direction ports} $groups {
+    foreach {check delay} {setup max hold min} {
+        set worst [worst_path $direction $ports $delay]
+        if {$worst eq ""} {
+            lappend lines "group\t$name\t$check\tnone"
+        } else {
+            incr timed
+            lassign $worst slack start end
+            lappend lines [format "group\t%s\t%s\t%.3f\t%s\t%s" $name $check $slack $start $end]
+            puts [format "views_check: %s %s %-10s %-5s %+.1f ps (%s to %s)" $mode $corner $name $check $slack $start $end]
+        }
+    }
+}
+verdict [expr {$timed > 0}] "$timed port group checks timed through the model"
 
 if {$::failures > 0} {
-    utl::error FLW 983 "views_check: $::failures checks failed at $corner."
+    utl::error FLW 983 "views_check: $::failures checks failed at $mode $corner."
 }
-puts "views_check: pass ($corner)"
+set stream [open $out_tsv.tmp w]
+puts $stream [join $lines "\n"]
+close $stream
+file rename -force $out_tsv.tmp $out_tsv
+puts "views_check: pass ($mode $corner)"

@@ -37,7 +37,21 @@ The release run (`runs/eco1.rst` section 5) was `make signoff` in a clean clone 
 - `make views` on the same build built the 1.1 views and read them back at SS and FF.
 - `signoff run signoff/uhuru_sync_eco1.toml --release` on the same build: **SIGNOFF PASS, 30 checks, nothing open** (`runs/eco1/release_verdicts.log`).
 
-The pending lists `signoff/pending` and `tb/pending` are empty.
+Release 1.2 (the 1.1 design with new hand-off views) is **not released**. Its views are built
+and read back on a development build of the 1.1 database (`runs/views_1_2.rst`): one plain SDC
+per mode with the budgets against one named register clock pin per clock, the same at every
+corner; Liberty models of func and shift at SS and FF; a flat read-back in plain OpenSTA that
+passes against sign-off in both modes at both corners; a model read-back that passes on slack
+but misses its agreement with the flat one at the input groups (listed below). Its release run
+has not been run: one uninterrupted `make signoff` of the release commit on a clean clone with
+an empty `build/`, started at the beginning of a session with no other job on the machine,
+since the full and the ECO detailed route each peak near 45 GB of the machine's 48 GB and the
+1.1 run lost a sign-off to memory. Then `make views` and
+`signoff run signoff/uhuru_sync_eco1.toml --release` on that build.
+
+`tb/pending` is empty. `signoff/pending` lists the four model read-back misses under the
+project's own keys `views:judge_model_func_slow`, `_func_fast`, `_shift_slow` and
+`_shift_fast`; `make views` reports them as listed misses. No sign-off check is pending.
 
 The targets are given against the ECO 1 sign-off run in the table below. "signoff" means that
 run; a script name means `make measure VARIANT=eco1` of the same release run.
@@ -86,20 +100,26 @@ Closed:
   (`scripts/eco_cone.py`), cone copy, sweep and locked placement (`flow/eco1.tcl`), route with
   DRT-1231 retries (`flow/eco1_route.tcl`). The 1.0 timing ECO stage (`flow/eco.tcl`,
   `make eco`) was removed: no pass needed it and its route never finished (`runs/eco.rst`).
-- Hand-off views of 1.1 with their read-back, one plain SDC per mode (`runs/eco1.rst`
-  section 9, `doc/integration.rst` section 9).
+- Hand-off views of 1.2 from the ECO 1 database (`runs/views_1_2.rst`, `doc/integration.rst`
+  sections 4, 5 and 9): SDC files that state the budgets against one reference register pin
+  per clock, the same at every corner (H-5); func and shift models at SS and FF (H-7); flat
+  read-back judged against sign-off, every check judged (H-6); the shift-mode clock-gate cause
+  traced to the kit's `ICGx*` rise arc and OpenSTA's default-arc rule, with `set_logic_dc` on
+  the gates' SE pins in the shift SDC and the shift sessions (H-8). Figures from the
+  development build, not from a release run.
 - The project's own checks, each seen to fail once on a bad input
   (`runs/check_floorplan_negative.rst`, `runs/gate_checks_negative.rst`,
   `runs/own_checks_negative.rst`).
 
 Open:
-- The delivered SDC files give `-max` delays from SS and `-min` delays from FF, so setup at FF
-  and hold at SS with them are off by the corners' insertion difference (118 to 144 ps): the
-  read-back shows -28.2 ps hold at SS that the block does not have (`doc/integration.rst`
-  section 9).
-- In shift mode the kit's Liberty gives 6,595 `core_clk` registers no rising clock arrival in
-  OpenSTA outside sign-off; the shift SDC's references are taken from the others
-  (`runs/views.rst` section 10). The cause was not traced.
+- Release 1.2's release run (H-9) has not been run (above).
+- Model read-back: every slack through the models is positive, but at the input groups the
+  model is 25.2 to 58.1 ps more optimistic than the flat read-back, beyond the stated
+  tolerance (16.4 to 29.5 ps). `write_timing_model` leaves the session's derates out of the
+  model (the same arcs with and without them). Two attempts were made, not three; listed in
+  `signoff/pending` (`runs/views_1_2.rst` sections 5 and 6).
+- The shift-mode count differs between `openroad` (6,595 registers without a rising arrival
+  under the 1.1 file) and plain `sta` (6,603); not traced, and 0 with the 1.2 setting in both.
 - The ECO copies whole changed cones: synthesis restructured the snapshot enable, so 84 cells
   replace 63 rather than 30 gates being added. The ECO does not resize old cells.
 - The 1.0 sign-off of the release run's `make signoff` failed on memory (above); its pass comes
@@ -122,6 +142,7 @@ Releases are named by commit on `main` (the tag `v1.0` also marks 1.0).
 |---|---|---|---|
 | 1.0 | `fa933cd` | RTL, flow and scripts of `7bb46f2` | fourth pass: `make signoff` on a clean checkout of `7bb46f2`, SIGNOFF PASS; `--release` PASS (`runs/fourth_pass.rst`) |
 | 1.1 | `7271edb` | 1.0 plus ECO 1 (`eco/eco1/`), on the 1.0 routed database; ECO scripts of `360fd3d` | release run of `runs/eco1.rst`: ECO 1 SIGNOFF PASS, 29 checks; `--release` PASS; views read back |
+| 1.2 | not released | the 1.1 design; new views (this commit's `flow/views_all.sh` and scripts) | views built and read back on a development build (`runs/views_1_2.rst`); release run not run |
 
 CI: `.ci/run` on a clean clone of `7271edb` with an empty HOME passed in 14 min 39 s.
 
@@ -169,7 +190,7 @@ The fourth pass placed 149,805 cells.
 | `eco/eco1/` | ECO 1: RTL and bench patches, `prepare.sh`, design description, bench and except helpers |
 | `model/` | Reference model, vector generator, model tests |
 | `tests/` | Unit benches against the model; hand-written probes in `tests/cases/` |
-| `flow/` | ORFS configuration, SDC, hook scripts, the ECO 1 stage and the view SDC session |
+| `flow/` | ORFS configuration, SDC, hook scripts, the ECO 1 stage, the view sessions and `views_all.sh` |
 | `scripts/` | The project's own checks, measurements and the ECO planner |
 | `signoff/` | Sign-off configurations (1.0, ECO 1, shared settings), locked limits, pending list |
 | `doc/` | Specification, interface, integration notes, review table |
@@ -197,11 +218,16 @@ signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosy
   `build/measure` or `build/measure_eco1`. Every step runs; the target fails at the end and
   names each miss in `failed`.
 - `make signoff`: the 1.0 flow, its measurements and sign-off, then ECO 1, its measurements and
-  sign-off, each sign-off with `--record`; it fails at the end if any step missed.
-- `make views`: the 1.1 views from the ECO 1 database into `build/views` (`VIEWS_VARIANT=base`
-  for 1.0's): GDS, LEF abstract with the reserved M7 tracks open, Liberty at SS and FF (one
-  session each), netlist, SPEF, `uhuru_sync_func.sdc` and `uhuru_sync_shift.sdc`; then the LEF's
-  M7 check and the read-back on a one-instance top. After `make signoff`,
-  `make -o route -o eco1 views` builds them without revisiting the flow's stages.
+  sign-off, each sign-off with `--record`; it fails at the end if any step missed. A release
+  run is run alone: a clean clone, an empty `build/`, no other job on the machine, no pull
+  and no hold while it runs (about four hours; two detailed routes near 45 GB each).
+- `make views`: the views from the ECO 1 database into `build/views` (`VIEWS_VARIANT=base`
+  for 1.0's), by `flow/views_all.sh`: GDS, LEF abstract with the reserved M7 tracks open,
+  Liberty models of func and shift at SS and FF (one session each), netlist, SPEF,
+  `uhuru_sync_func.sdc` and `uhuru_sync_shift.sdc`; the LEF's M7 check; the flat read-back in
+  plain `sta` judged against the variant's sign-off run (which must exist); the model
+  read-back on a one-instance top judged against the flat one. 10 min 30 s on the
+  development build. After `make signoff`, `make -o route -o eco1 views` builds them
+  without revisiting the flow's stages.
 
 Every result goes under `build/`.
