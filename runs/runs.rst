@@ -38,10 +38,12 @@ fourth global route  7bb46f2  grt        +6.6 (flow)   0         +15 flow  0    
 fourth routed pass   7bb46f2  route      +15.5         0         +8.9 FF   0       0 (48,164)        18,713     ``fourth_pass.rst``
 ECO 1 global route   360fd3d  eco grt    --            --        --        --      --                --         ``eco1.rst``
 ECO 1 routed         360fd3d  eco route  +16.4         0         +8.8 FF   --      0 (48,183)        18,716     ``eco1.rst``
+views 1.2 (dev)      b00771b  views      --            --        --        --      --                --         ``views_1_2.rst``
 ===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC
 column gives the markers that sign-off ``drc`` judged and, in brackets, the markers of the
 rules that stock blocks break too, which sign-off sets aside. Each figure is from the run
 record in the last column. The post-route ECO was never routed, and its record gives no DRC
-figure.
+figure. The views row reads the ECO 1 database of the 1.1 release build and changes no
+database; its read-back figures (flat against sign-off, model against flat) are in its record.
