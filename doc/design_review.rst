@@ -243,7 +243,7 @@ is about three times the 50,000-cell estimate (README).
        stated tolerance; every slack at least 0
      - ``make views``: flat passes in all four runs; model passes on slack and fails the
        agreement at the input groups (25 to 58 ps, ``write_timing_model`` leaves the derates
-       out); listed in ``signoff/pending``
+       out); three attempts (``runs/views_1_2.rst`` section 5); listed in ``signoff/pending``
      - open (model agreement)
    * - H-7
      - No timing model for scan shift: ``scan_in``, ``scan_out`` and ``scan_en`` cannot be

@@ -17,6 +17,11 @@ those of this commit. The release run of 1.2 (H-9) was not run; section 9.
   files, the M7 check, four flat read-backs, four model read-backs. Result: ``views: pass
   apart from the listed misses`` (the four ``views:judge_model_*`` rows of
   ``signoff/pending``); exit 0.
+* ``signoff run signoff/uhuru_sync_eco1.toml --release -j 8`` on the same build with the four
+  ``views:`` rows in ``signoff/pending``, 15:26 to 15:59 UTC (``--out`` a scratch folder):
+  SIGNOFF PASS, 30 passed, ``record`` 17 of 17, setup +16.4 ps, hold +8.8 ps, the figures of
+  ``runs/signoff.csv``. The project's own rows do not hold a release back. This is the 1.1
+  database again, not the release run of 1.2.
 * Earlier sessions of the same scripts while they were written: the H-8 trace (section 2),
   the ``write_timing_model`` derate experiment (section 6), the second model attempt
   (section 5), and the checks' runs on bad inputs (section 7).
@@ -185,7 +190,15 @@ Inputs +11.6 to +38.1 ps, outputs -55.0 to -10.5 ps; 8 checks fail in each run. 
 derates on the clock-to-output arcs overcorrect the outputs, and the input checks stay
 without the data path's derate. Attempt 1 is kept, as the issue defines the model top.
 
-A third attempt was not made. The misses stand in ``signoff/pending``
+Attempt 3 (``attempt3/``, func SS only, 16:00 to 16:04 UTC): fold the block's derates into
+the delays the model is built from. One ``openroad`` session wrote the block's SDF
+(``write_sdf``), scaled every IOPATH and INTERCONNECT delay by 0.95 (early) and 1.05 (late),
+0.90 and 1.10 on the SRAM (``scale_sdf.py``), took the derates off, read the scaled SDF back
+and wrote the model. ``read_sdf`` did not annotate the block: it found no instance whose
+name holds an escaped ``/`` (STA-0195, over 1,000 times, then the message limit) and no
+conditional IOPATH of several cells (STA-0191), so the session's timing was a mix of
+annotated and computed delays (``s_axis_tlast`` setup +285.2 ps, against +277.6 ps with the
+derates). No model of it was judged. The misses stand in ``signoff/pending``
 (``views:judge_model_func_slow`` and the three others) and ``make views`` reports them as
 listed misses.
 

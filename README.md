@@ -116,8 +116,9 @@ Open:
 - Model read-back: every slack through the models is positive, but at the input groups the
   model is 25.2 to 58.1 ps more optimistic than the flat read-back, beyond the stated
   tolerance (16.4 to 29.5 ps). `write_timing_model` leaves the session's derates out of the
-  model (the same arcs with and without them). Two attempts were made, not three; listed in
-  `signoff/pending` (`runs/views_1_2.rst` sections 5 and 6).
+  model (the same arcs with and without them). Three attempts were made; the third (an SDF
+  with the derates folded into its delays) did not annotate. Listed in `signoff/pending`
+  (`runs/views_1_2.rst` sections 5 and 6).
 - The shift-mode count differs between `openroad` (6,595 registers without a rising arrival
   under the 1.1 file) and plain `sta` (6,603); not traced, and 0 with the 1.2 setting in both.
 - The ECO copies whole changed cones: synthesis restructured the snapshot enable, so 84 cells
