@@ -241,7 +241,8 @@ is about three times the 50,000-cell estimate (README).
      - ``scripts/readback_judge.py`` judges every check of both read-backs: flat against
        sign-off within the reference pin's offset plus 2 ps; model against flat within the
        stated tolerance; every slack at least 0
-     - ``make views``: flat passes in all four runs; model passes on slack and fails the
+     - ``make views`` (development build; release run's build, the same figures): flat
+       passes in all four runs; model passes on slack and fails the
        agreement at the input groups (25 to 58 ps, ``write_timing_model`` leaves the derates
        out); three attempts (``runs/views_1_2.rst`` section 5); listed in ``signoff/pending``
      - open (model agreement)
@@ -269,8 +270,10 @@ is about three times the 50,000-cell estimate (README).
      - medium
      - The release run is one uninterrupted ``make signoff`` of the release commit on a clean
        clone and an empty ``build/``, alone on the machine; README and ``Makefile`` say so
-     - Release run of 1.2
-     - open (not yet run)
+     - Release run of 1.2: ``make signoff`` of ``b0f2178`` on a clean clone, alone, 4 h 0 min,
+       both sign-offs PASS, ``runs/signoff.csv`` unchanged; ``make views`` and ``--release``
+       on that build (``runs/views_1_2.rst`` section 10)
+     - closed
    * - E-1
      - A register reset test reads ``SESSION_HI`` after reset and gets an undefined value (X in
        a four-state run): ``snapshot_intercept_q`` has no reset

@@ -39,6 +39,7 @@ fourth routed pass   7bb46f2  route      +15.5         0         +8.9 FF   0    
 ECO 1 global route   360fd3d  eco grt    --            --        --        --      --                --         ``eco1.rst``
 ECO 1 routed         360fd3d  eco route  +16.4         0         +8.8 FF   --      0 (48,183)        18,716     ``eco1.rst``
 views 1.2 (dev)      b00771b  views      --            --        --        --      --                --         ``views_1_2.rst``
+release run 1.2      b0f2178  eco route  +16.4         0         +8.8 FF   --      0 (48,183)        18,716     ``views_1_2.rst``
 ===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC
@@ -47,3 +48,5 @@ rules that stock blocks break too, which sign-off sets aside. Each figure is fro
 record in the last column. The post-route ECO was never routed, and its record gives no DRC
 figure. The views row reads the ECO 1 database of the 1.1 release build and changes no
 database; its read-back figures (flat against sign-off, model against flat) are in its record.
+The 1.2 release run rebuilt the 1.0 and ECO 1 databases from a clean clone (``make signoff``);
+its row gives the ECO 1 sign-off, equal to the ECO 1 row's.

@@ -8,9 +8,14 @@ Views 1.2: corner-independent SDC, shift models, judged read-backs
 1. What was run
 ---------------
 
-All on one development build of the release 1.1 database (ECO 1, routed by the 1.1 release
-run; its sign-off run ``build/signoff/uhuru_sync_eco1`` of that build). The scripts are
-those of this commit. The release run of 1.2 (H-9) was not run; section 9.
+Two builds. The scripts were written and first run on a development build of the release
+1.1 database (ECO 1, routed by the 1.1 release run; its sign-off run
+``build/signoff/uhuru_sync_eco1`` of that build). The release run of 1.2 (H-9, section 10)
+then rebuilt both databases from a clean clone of ``b0f2178`` and ran ``make views`` and
+``--release`` on that build. Its judges' outputs equal the development build's byte for
+byte, so the tables of sections 4 and 5 hold for both.
+
+Development build:
 
 * ``make views`` (``flow/views_all.sh``), 14:54 to 15:04 UTC on 2026-12-24, 10 min 30 s:
   four model sessions and four SDC sessions (two threads each, four jobs at a time), the SDC
@@ -42,7 +47,12 @@ Plain ``sta`` on the delivered netlist and SPEF at SS with the 1.1 shift SDC
 * C: case 1 on ``scan_en``; ``set_logic_dc`` on the 15 clock gates' SE pins: 0.
 
 The 1.1 record gave 6,595 from ``flow/view_sdc.tcl`` in ``openroad``; 6,603 is plain ``sta``
-on the delivered netlist with the same file. The difference was not traced.
+on the delivered netlist with the same file. The difference is the eight SRAM clock pins:
+``flow/view_sdc.tcl`` leaves macro pins out, and the plain ``sta`` count takes them in. Under
+the 1.1 file all eight get no rising arrival (``u_buf/u_ram_a[0]/u_macro/clk`` to
+``u_buf/u_ram_b[3]/u_macro/clk``), so 6,603 = 6,595 + 8 (``h8_sram_pins.tcl`` and
+``h8_sram_pins.log``, plain ``sta`` at SS on the 1.2 release build's netlist and SPEF,
+21:20 UTC).
 
 OpenSTA's report of the clock gate ``g_angle[0].u_angle/u_clock_gate/u_icg``
 (``ICGx1_ASAP7_75t_L``) under setting A (``runs/views_1_2/h8_icg_edges.log``):
@@ -249,10 +259,48 @@ source was not read.
 9. Not run
 ----------
 
-* The release run of H-9: one uninterrupted ``make signoff`` of the release commit on a
-  clean clone with an empty ``build/``, alone on the machine, then ``make views`` and
-  ``signoff run signoff/uhuru_sync_eco1.toml --release`` on that build. It takes about four
-  hours (the 1.1 run's stages) and is started at the beginning of a session.
 * ``make views`` on the 1.0 database (``VIEWS_VARIANT=base``).
 * A read of the SPEF net by net against sign-off's; the ``axi_clk`` groups agree within
   0.1 ps.
+
+10. Release run (H-9)
+---------------------
+
+One uninterrupted ``make signoff`` of ``b0f2178`` on 2026-12-24, as the ``Makefile`` comment
+states it: a clean clone (``git clone`` of ``main``), ``build/`` a link to an empty folder,
+started at the beginning of a session with no other job on the machine, neither pulled nor
+held while it ran. Excerpts under ``runs/views_1_2/release/``.
+
+* ``make signoff``: 16:46:28 to 20:47:09 UTC, 4 h 0 min 41 s, exit 0, 45.5 GB peak resident
+  (``/usr/bin/time -v``; ``make_signoff.log``).
+
+  ====================================  ===============  ==========================================
+  Step                                  UTC              Result
+  ====================================  ===============  ==========================================
+  1.0 flow (``make route``)             16:46 to 18:24   5,710 s of stages; detailed route 3,143 s,
+                                                         44,450 MB
+  1.0 ``make measure``                  18:24 to 18:42   ``measure: pass``
+  1.0 sign-off, ``--record``            18:42 to 19:06   SIGNOFF PASS, 28 checks
+                                                         (``base_signoff_verdicts.log``)
+  ECO 1 synthesis to GDS (``eco1``)     19:06 to 20:02   detailed route 19:14 to 19:56
+  ECO 1 ``make measure``                20:02 to 20:20   ``measure: pass``
+  ECO 1 sign-off, ``--record``          20:20 to 20:47   SIGNOFF PASS, 29 checks
+                                                         (``eco1_signoff_verdicts.log``)
+  ====================================  ===============  ==========================================
+
+* Both ``--record`` runs left ``runs/signoff.csv`` unchanged (``git status`` of the clone
+  clean after the run): the rebuilt databases give the committed figures of both
+  configurations. Setup +16.4 ps and hold +8.8 ps (ECO 1), +15.5 ps and +8.9 ps (1.0).
+* The rebuilt ``6_final.v`` and ``6_final.sdc`` of both variants equal those of the 1.1
+  release build byte for byte (``md5sum``); the detailed route's database hash
+  (``9183ac2ca9da35b3de4d``, the flow's elapsed table) equals the 1.1 run's.
+* ``make -o route -o eco1 views`` on the same build: 20:47:16 to 20:52:30 UTC, 5 min 14 s,
+  exit 0, ``views: pass apart from the listed misses`` (``make_views.log``). Flat read-back:
+  pass in all four runs, 37 checks each. Model read-back: the four listed misses of
+  section 5, with the same figures. The judges' logs and ``m7_lef.log`` equal the
+  development build's byte for byte; the two SDC files differ only in the path of the
+  database in their header comment.
+* ``signoff run signoff/uhuru_sync_eco1.toml --release -j 8`` on the same build (``--out
+  build/signoff/uhuru_sync_eco1_release``): 20:52:48 to 21:18:39 UTC, 25 min 51 s,
+  SIGNOFF PASS, 30 passed, ``record`` 17 of 17, setup +16.4 ps, hold +8.8 ps, with the four
+  ``views:`` rows in ``signoff/pending`` (``release_verdicts.log``).

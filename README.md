@@ -14,49 +14,44 @@ cells fill the rest. `runs/eco1_cells.png` outlines the ECO's 84 cells in `u_csr
 
 ## Status
 
-Release 1.1 is **signed off**: ECO 1, made as a functional ECO on the signed-off 1.0 routed
-database, with its own sign-off configuration `signoff/uhuru_sync_eco1.toml`. ECO 1 changes
-one behaviour: after a reset, `SESSION_HI` reads 0 until the first `SESSION_LO` read (in 1.0
-it read an undefined value; `doc/interface.rst` section 6).
+Release 1.2 is **signed off**: the design of release 1.1 (ECO 1 on the 1.0 routed database,
+with its own sign-off configuration `signoff/uhuru_sync_eco1.toml`) with new hand-off views,
+on one uninterrupted release run. ECO 1 changes one behaviour of 1.0: after a reset,
+`SESSION_HI` reads 0 until the first `SESSION_LO` read (`doc/interface.rst` section 6).
 
-The release run (`runs/eco1.rst` section 5) was `make signoff` in a clean clone with an empty
-`build/`:
-- `make route` at `fa933cd` (04:08 to 05:45 UTC) rebuilt the 1.0 database; its `6_final.v`
-  equals the fourth pass's byte for byte.
-- The clone was then moved to `fb2c31a`, `5fa1005` and `360fd3d`, none of which touches an
-  input of the 1.0 stages, and `make signoff` ran: 1.0 measurements (pass) and sign-off, then
-  ECO 1 (synthesis, cone copy, route, report, GDS), its measurements (pass) and its sign-off:
-  **SIGNOFF PASS, 29 checks** (`runs/eco1/signoff_verdicts.log`).
-- The run was held three times with SIGSTOP while other jobs used the memory (26 min, 2 min,
-  4 min).
-- The 1.0 sign-off inside that `make signoff` ended in SIGNOFF FAIL: its `routing` check's
-  `openroad` was killed out of memory (exit -9) while two other sign-off runs ran on the
-  machine; all its other checks passed. Run again alone on the same build, the 1.0 sign-off
-  passed (28 checks, `runs/eco1/base_signoff_rerun_verdicts.log`), with the committed 1.0
-  figures of `runs/signoff.csv`.
-- `make views` on the same build built the 1.1 views and read them back at SS and FF.
-- `signoff run signoff/uhuru_sync_eco1.toml --release` on the same build: **SIGNOFF PASS, 30 checks, nothing open** (`runs/eco1/release_verdicts.log`).
+The release run (`runs/views_1_2.rst` section 10) was `make signoff` of `b0f2178` in a clean
+clone with an empty `build/`, alone on the machine, neither pulled nor held: 2026-12-24,
+16:46 to 20:47 UTC, 4 h 0 min 41 s, exit 0, 45.5 GB peak resident.
+- 1.0 flow rebuilt; `make measure` pass; sign-off with `--record`: **SIGNOFF PASS, 28 checks**.
+- ECO 1 rebuilt (synthesis, cone copy, route, report, GDS); `make measure VARIANT=eco1` pass;
+  sign-off with `--record`: **SIGNOFF PASS, 29 checks**.
+- Both `--record` runs left `runs/signoff.csv` unchanged. The rebuilt `6_final.v` of both
+  variants equals the 1.1 release build's byte for byte.
+- `make -o route -o eco1 views` on the same build: 5 min 14 s, `views: pass apart from the
+  listed misses` (below).
+- `signoff run signoff/uhuru_sync_eco1.toml --release` on the same build: **SIGNOFF PASS,
+  30 checks**, `record` 17 of 17, 25 min 51 s (`runs/views_1_2/release/release_verdicts.log`).
 
-Release 1.2 (the 1.1 design with new hand-off views) is **not released**. Its views are built
-and read back on a development build of the 1.1 database (`runs/views_1_2.rst`): one plain SDC
+The views (`runs/views_1_2.rst`, `doc/integration.rst` sections 4, 5 and 9): one plain SDC
 per mode with the budgets against one named register clock pin per clock, the same at every
 corner; Liberty models of func and shift at SS and FF; a flat read-back in plain OpenSTA that
 passes against sign-off in both modes at both corners; a model read-back that passes on slack
-but misses its agreement with the flat one at the input groups (listed below). Its release run
-has not been run: one uninterrupted `make signoff` of the release commit on a clean clone with
-an empty `build/`, started at the beginning of a session with no other job on the machine,
-since the full and the ECO detailed route each peak near 45 GB of the machine's 48 GB and the
-1.1 run lost a sign-off to memory. Then `make views` and
-`signoff run signoff/uhuru_sync_eco1.toml --release` on that build.
+but misses its agreement with the flat one at the input groups. That miss stands after three
+attempts and is listed under the project's own keys in `signoff/pending`
+(`views:judge_model_func_slow`, `_func_fast`, `_shift_slow`, `_shift_fast`); `make views`
+reports the four as listed misses, and the release goes on with them. `tb/pending` is
+empty. No sign-off check is pending.
 
-`tb/pending` is empty. `signoff/pending` lists the four model read-back misses under the
-project's own keys `views:judge_model_func_slow`, `_func_fast`, `_shift_slow` and
-`_shift_fast`; `make views` reports them as listed misses. No sign-off check is pending.
+Release 1.1 (`7271edb`, `runs/eco1.rst` section 5) stood on a `make signoff` that was moved
+through three later commits while it ran, held three times with SIGSTOP, and whose 1.0
+sign-off was killed for memory by other jobs and passed only when run again alone. Release 1.2
+replaces that record; its databases are the same.
 
-The targets are given against the ECO 1 sign-off run in the table below. "signoff" means that
-run; a script name means `make measure VARIANT=eco1` of the same release run.
+The targets are given against the ECO 1 sign-off of the 1.2 release run in the table below.
+"signoff" means that run; a script name means `make measure VARIANT=eco1` of the same release
+run. Every figure equals the 1.1 release run's.
 
-| Target | Requirement | Measured (1.1) | Run |
+| Target | Requirement | Measured (1.2 release run) | Run |
 |---|---|---|---|
 | Sustained period, 512-tone measurement | at most 584 cycles | 569 cycles | signoff `bench`, `workload` |
 | Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff `bench`, `workload` |
@@ -105,26 +100,24 @@ Closed:
   per clock, the same at every corner (H-5); func and shift models at SS and FF (H-7); flat
   read-back judged against sign-off, every check judged (H-6); the shift-mode clock-gate cause
   traced to the kit's `ICGx*` rise arc and OpenSTA's default-arc rule, with `set_logic_dc` on
-  the gates' SE pins in the shift SDC and the shift sessions (H-8). Figures from the
-  development build, not from a release run.
+  the gates' SE pins in the shift SDC and the shift sessions (H-8); the 1.1 record's two
+  counts (6,595 and 6,603) differ by the eight SRAM clock pins. Built and read back on the
+  1.2 release run's build, with the figures of the development build.
+- Release run alone (H-9): one uninterrupted `make signoff` of the release commit on a clean
+  clone (`runs/views_1_2.rst` section 10).
 - The project's own checks, each seen to fail once on a bad input
   (`runs/check_floorplan_negative.rst`, `runs/gate_checks_negative.rst`,
   `runs/own_checks_negative.rst`).
 
 Open:
-- Release 1.2's release run (H-9) has not been run (above).
 - Model read-back: every slack through the models is positive, but at the input groups the
   model is 25.2 to 58.1 ps more optimistic than the flat read-back, beyond the stated
   tolerance (16.4 to 29.5 ps). `write_timing_model` leaves the session's derates out of the
   model (the same arcs with and without them). Three attempts were made; the third (an SDF
   with the derates folded into its delays) did not annotate. Listed in `signoff/pending`
   (`runs/views_1_2.rst` sections 5 and 6).
-- The shift-mode count differs between `openroad` (6,595 registers without a rising arrival
-  under the 1.1 file) and plain `sta` (6,603); not traced, and 0 with the 1.2 setting in both.
 - The ECO copies whole changed cones: synthesis restructured the snapshot enable, so 84 cells
   replace 63 rather than 30 gates being added. The ECO does not resize old cells.
-- The 1.0 sign-off of the release run's `make signoff` failed on memory (above); its pass comes
-  from the rerun alone on the same build.
 - Clock tree: gated register branches spread over 34 ps of mean insertion, and `core_clk` skew
   is 57.0 ps (`runs/clocks.rst`). Not changed.
 - The flow keeps a 40 ps input hold margin instead of a calibrated RC model (about 920 hold
@@ -143,7 +136,7 @@ Releases are named by commit on `main` (the tag `v1.0` also marks 1.0).
 |---|---|---|---|
 | 1.0 | `fa933cd` | RTL, flow and scripts of `7bb46f2` | fourth pass: `make signoff` on a clean checkout of `7bb46f2`, SIGNOFF PASS; `--release` PASS (`runs/fourth_pass.rst`) |
 | 1.1 | `7271edb` | 1.0 plus ECO 1 (`eco/eco1/`), on the 1.0 routed database; ECO scripts of `360fd3d` | release run of `runs/eco1.rst`: ECO 1 SIGNOFF PASS, 29 checks; `--release` PASS; views read back |
-| 1.2 | not released | the 1.1 design; new views (this commit's `flow/views_all.sh` and scripts) | views built and read back on a development build (`runs/views_1_2.rst`); release run not run |
+| 1.2 | `b0f2178` | the 1.1 design; new views (`flow/views_all.sh` and its scripts) | release run of `runs/views_1_2.rst` section 10: `make signoff` alone on a clean clone, 1.0 SIGNOFF PASS (28), ECO 1 SIGNOFF PASS (29); views: model agreement listed; `--release` PASS (30) |
 
 CI: `.ci/run` on a clean clone of `1d68fe0` (the 1.2 views and their record) with an empty
 HOME passed in 16 min 39 s; on `7271edb` (1.1) it passed in 14 min 39 s.
@@ -228,8 +221,8 @@ signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosy
   Liberty models of func and shift at SS and FF (one session each), netlist, SPEF,
   `uhuru_sync_func.sdc` and `uhuru_sync_shift.sdc`; the LEF's M7 check; the flat read-back in
   plain `sta` judged against the variant's sign-off run (which must exist); the model
-  read-back on a one-instance top judged against the flat one. 10 min 30 s on the
-  development build. After `make signoff`, `make -o route -o eco1 views` builds them
+  read-back on a one-instance top judged against the flat one. 5 min 14 s on the 1.2
+  release run's build. After `make signoff`, `make -o route -o eco1 views` builds them
   without revisiting the flow's stages.
 
 Every result goes under `build/`.
