@@ -138,8 +138,8 @@ Releases are named by commit on `main` (the tag `v1.0` also marks 1.0).
 | 1.1 | `7271edb` | 1.0 plus ECO 1 (`eco/eco1/`), on the 1.0 routed database; ECO scripts of `360fd3d` | release run of `runs/eco1.rst`: ECO 1 SIGNOFF PASS, 29 checks; `--release` PASS; views read back |
 | 1.2 | `b0f2178` | the 1.1 design; new views (`flow/views_all.sh` and its scripts) | release run of `runs/views_1_2.rst` section 10: `make signoff` alone on a clean clone, 1.0 SIGNOFF PASS (28), ECO 1 SIGNOFF PASS (29); views: model agreement listed; `--release` PASS (30) |
 
-CI: `.ci/run` on a clean clone of `1d68fe0` (the 1.2 views and their record) with an empty
-HOME passed in 16 min 39 s; on `7271edb` (1.1) it passed in 14 min 39 s.
+CI: `.ci/run` on a clean clone of `b296778` (the 1.2 release record) with an empty HOME passed
+in 14 min 7 s; on `7271edb` (1.1) it passed in 14 min 39 s.
 
 Both configurations record into `runs/signoff.csv` under their own names (`uhuru_sync` for
 1.0, `uhuru_sync_eco1` for 1.1): the `record` check and `--record` read and write only the rows
