@@ -1,7 +1,8 @@
 # ============================================================================
 # Makefile : build, test and sign-off targets of uhuru_sync
 # ============================================================================
-# Usage: make test | make flow | make route | make eco1 | make measure | make signoff | make views
+# Usage: make test | make flow | make route | make measure | make signoff | make views
+#        make eco ECO=eco/NAME   (a functional ECO on the routed database)
 # Every result goes under build/ (a plain folder, or a link made by hand).
 
 SHELL   := /bin/bash
@@ -9,24 +10,25 @@ SHELL   := /bin/bash
 CONFIG  := signoff/uhuru_sync.toml
 FLOW    := flow/run.sh
 RESULTS := build/flow/results/asap7/uhuru_sync/base
-# The variant that is measured: base (release 1.0) or eco1 (ECO 1, release 1.1)
+# The variant that is measured: base (the routed block) or an ECO's name
 VARIANT ?= base
 FINAL    = build/flow/results/asap7/uhuru_sync/$(VARIANT)
 THREADS ?= 8
 
-ECO1_CONFIG := signoff/uhuru_sync_eco1.toml
-ECO1_SRC    := build/eco1/src
-ECO1_DIR    := build/flow/results/asap7/uhuru_sync/eco1
+# A functional ECO: ECO names its folder of patches (eco/NAME)
+ECO      ?=
+ECO_NAME  = $(notdir $(patsubst %/,%,$(ECO)))
+ECO_SRC   = build/eco/$(ECO_NAME)/src
+ECO_DIR   = build/flow/results/asap7/uhuru_sync/$(ECO_NAME)
 
 .PHONY: test model-test vectors-check unit bench-signoff ci-placed ci-flow early check \
-        flow route eco1-src eco1-synth eco1 measure signoff views clean
+        flow route eco-src eco-synth eco measure signoff views clean
 
 # ----------------------------------------------------------------------------
-# CI: model and unit tests, the function checks of 1.0 and of ECO 1's patched
-# RTL and bench, and the flow through placement (variant ci) with the early
-# constraint check and the floorplan check on its database. The function
-# checks and the flow run side by side at pinned thread counts: 6 jobs and
-# 8 threads.
+# CI: model and unit tests, the function checks of the RTL and bench, and the
+# flow through placement (variant ci) with the early constraint check and the
+# floorplan check on its database. The function checks and the flow run side
+# by side at pinned thread counts: 6 jobs and 8 threads.
 # ----------------------------------------------------------------------------
 CI_RESULTS := build/flow/results/asap7/uhuru_sync/ci
 
@@ -44,8 +46,6 @@ unit:
 
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
-	$(MAKE) eco1-src
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1_function -j 6
 
 ci-placed:
 	$(MAKE) ci-flow
@@ -72,7 +72,7 @@ check:
 # ----------------------------------------------------------------------------
 # Synthesis through placement at 8 threads, the tree through GDS at 12, with
 # useful skew on the registers that miss setup after global route: the
-# routed 1.0 database (variant base).
+# routed database (variant base).
 flow:
 	$(FLOW) all
 
@@ -82,40 +82,44 @@ route: flow
 	NUM_CORES=12 $(FLOW) finish
 
 # ----------------------------------------------------------------------------
-# ECO 1 (release 1.1): a functional ECO on the routed 1.0 database
+# Functional ECO stage on the routed database (make eco ECO=eco/NAME)
 # ----------------------------------------------------------------------------
-# The patched RTL and bench (eco/eco1/*.patch) go to build/eco1/src; their
-# synthesis is the variant eco1; flow/eco1.tcl copies the changed registers'
-# cones into the routed 1.0 database and routes them. The stage is redone
-# only when the content of its inputs changes (a SHA-256 in build/eco1).
-# The ECO's detailed route loads every wire of the routed block: 44.7 GB peak
-# at 8 threads (runs/eco1.rst), so it runs at 8 and alone.
-ECO1_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(ECO1_DIR)/1_2_yosys.v \
-	flow/eco1.tcl flow/eco1_route.tcl scripts/eco_cone.py flow/config.mk flow/final_pre.tcl
+# eco/NAME holds the ECO's patches against rtl/, tb/ and model/; the patched
+# copy goes to build/eco/NAME/src, its synthesis is the variant NAME, and
+# flow/eco.tcl copies the changed registers' cones into the routed database
+# of ECO_BASE (default base) and routes them. The stage is redone only when
+# the content of its inputs changes (a SHA-256 in build/eco/NAME). The ECO's
+# detailed route loads every wire of the routed block (44.7 GB peak at 8
+# threads for ECO 1 of release 1.1), so it runs at 8 and alone.
+ECO_BASE ?= base
+ECO_INPUTS = build/flow/results/asap7/uhuru_sync/$(ECO_BASE)/6_final.odb \
+	build/flow/results/asap7/uhuru_sync/$(ECO_BASE)/1_2_yosys.v $(ECO_DIR)/1_2_yosys.v \
+	flow/eco.tcl flow/eco_route.tcl scripts/eco_cone.py flow/config.mk flow/final_pre.tcl
 
-eco1-src:
-	bash eco/eco1/prepare.sh $(ECO1_SRC)
+eco-src:
+	@test -n "$(ECO)" || { echo "make eco-src ECO=eco/NAME"; exit 1; }
+	bash scripts/eco_prepare.sh $(ECO) $(ECO_SRC)
 
-eco1-synth: eco1-src
-	NUM_CORES=8 $(FLOW) eco1_synth
+eco-synth: eco-src
+	ECO_NAME=$(ECO_NAME) NUM_CORES=8 $(FLOW) eco_synth
 
-eco1: route eco1-synth
-	@stamp=build/eco1/stage.sha256; \
-	now=$$(cat $(ECO1_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO1_DIR)/6_final.gds ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$now" ]; then \
-		echo "eco1: up to date"; \
+eco: route eco-synth
+	@stamp=build/eco/$(ECO_NAME)/stage.sha256; \
+	now=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_DIR)/6_final.gds ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$now" ]; then \
+		echo "eco $(ECO_NAME): up to date"; \
 	else \
 		rm -f $$stamp; \
-		NUM_CORES=8 $(FLOW) eco1 && echo $$now > $$stamp; \
+		ECO_NAME=$(ECO_NAME) ECO_BASE=$(ECO_BASE) NUM_CORES=8 $(FLOW) eco && echo $$now > $$stamp; \
 	fi
-	@test -f build/eco1/stage.sha256
+	@test -f build/eco/$(ECO_NAME)/stage.sha256
 
 # The project's own measurements on the routed block, into build/measure.
 # Every measurement runs; each miss is named in build/measure/failed and the
 # target fails at the end, so that one miss does not hide the others.
 MEASURE   = build/measure$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
-RESET_TB  = $(if $(filter eco1,$(VARIANT)),--tb $(ECO1_SRC)/tb)
-measure: $(if $(filter eco1,$(VARIANT)),eco1,route)
+RESET_TB  = $(if $(filter-out base,$(VARIANT)),--tb build/eco/$(VARIANT)/src/tb)
+measure: $(if $(filter-out base,$(VARIANT)),eco,route)
 	mkdir -p $(MEASURE)
 	rm -f $(MEASURE)/failed
 	UHURU_ODB=$(CURDIR)/$(FINAL)/6_final.odb $(FLOW) check | tee $(MEASURE)/check_final.log \
@@ -141,28 +145,17 @@ measure: $(if $(filter eco1,$(VARIANT)),eco1,route)
 	@if [ -s $(MEASURE)/failed ]; then echo "measure: failed: $$(tr '\n' ' ' < $(MEASURE)/failed)"; exit 1; fi
 	@echo "measure: pass"
 
-# The 1.0 block, then ECO 1: measurements and sign-off of each. Sign-off
-# runs whether or not a measurement missed; the target fails if any step
-# did. Each run records its figures into runs/signoff.csv under its
-# configuration's name (uhuru_sync, uhuru_sync_eco1), so neither overwrites
-# the other's rows.
-# The route stage ran first, so the steps after it are told not to visit
-# it again (-o route).
-# A release run is run alone: a clean clone, an empty build/, started at the
-# beginning of a session with no other job on the machine, and neither
-# pulled nor held while it runs. The full and the ECO detailed route each
-# peak near 45 GB of the machine's 48 GB, and a sign-off run beside them was
-# killed for memory (exit -9) in the 1.1 release run.
+# The routed block, its measurements and sign-off with --record (figures
+# into runs/signoff.csv). Sign-off runs whether or not a measurement missed;
+# the target fails if either did. The route stage ran first, so the steps
+# after it are told not to visit it again (-o route).
+# A release run is run alone: a clean clone, an empty build/, no other job on
+# the machine, and neither pulled nor held while it runs. The detailed route
+# peaks near 45 GB of the machine's 48 GB.
 signoff: route
 	status=0; \
 	$(MAKE) -o route measure VARIANT=base || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
-	if $(MAKE) -o route eco1; then \
-		$(MAKE) -o route -o eco1 measure VARIANT=eco1 || status=1; \
-		signoff run $(ECO1_CONFIG) -j $(THREADS) --record || status=1; \
-	else \
-		status=1; \
-	fi; \
 	exit $$status
 
 # Hand-off views into build/views (VIEWS=DIR elsewhere), by flow/views_all.sh:
@@ -170,16 +163,12 @@ signoff: route
 # shift at SS and FF (one session each), final netlist, GDS, SPEF, and one
 # plain SDC per mode whose port budgets count from one named register clock
 # pin per clock. Then the LEF's M7 check, the flat read-back (plain OpenSTA,
-# judged against the variant's sign-off timing, which must have run) and the
-# model read-back (judged against the flat one), per mode and corner.
-# The views are those of release 1.1's database, ECO 1 (VIEWS_VARIANT=base
-# gives 1.0's).
+# judged against the sign-off timing, which must have run) and the model
+# read-back (judged against the flat one), per mode and corner.
 VIEWS := $(CURDIR)/build/views
-VIEWS_VARIANT ?= eco1
-VIEWS_SIGNOFF = build/signoff/$(if $(filter base,$(VIEWS_VARIANT)),uhuru_sync,uhuru_sync_eco1)
 
-views: $(if $(filter base,$(VIEWS_VARIANT)),route,eco1)
-	flow/views_all.sh $(VIEWS) $(VIEWS_VARIANT) $(CURDIR)/$(VIEWS_SIGNOFF)
+views: route
+	flow/views_all.sh $(VIEWS) base $(CURDIR)/build/signoff/uhuru_sync
 
 clean:
-	rm -rf build/flow build/signoff build/measure build/measure_eco1 build/views build/eco1
+	rm -rf build/flow build/signoff build/measure build/measure_* build/views build/eco

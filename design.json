@@ -63,7 +63,8 @@
       "+test=slopes",
       "+test=csr",
       "+test=clear",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset_regs"
     ],
     "timescale": "1ns/1ps"
   },

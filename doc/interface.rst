@@ -184,10 +184,11 @@ Address      Name               Type  Reset       Fields
                                                   16 integer bits, 4 turn bits)
 ===========  =================  ====  ==========  ====================================================
 
-``SESSION_HI`` reads 0 after a reset until the first ``SESSION_LO`` read takes a snapshot
-(release 1.1, ECO 1: the snapshot register is reset with ``rst_n``). In release 1.0 the
-snapshot register had no reset, and a ``SESSION_HI`` read before any ``SESSION_LO`` read
-returned an undefined value (X in a four-state simulation).
+``SESSION_HI`` reads 0 after a reset until the first ``SESSION_LO`` read takes a snapshot,
+because the snapshot register is reset with ``rst_n``. Release 1.0 had no reset on that
+register (a ``SESSION_HI`` read before any ``SESSION_LO`` read was undefined). Releases 1.1 and
+1.2 added the reset as a functional ECO on the routed database, and from 2.0 on it is part
+of the RTL.
 
 The counters count on ``core_clk``. ``MEAS_COUNT`` and ``DEGEN_COUNT`` advance when a fit
 completes and ``OVERLEN_COUNT`` when an overlength measurement is closed. A session clear

@@ -495,6 +495,8 @@ clear            Session clear with a fit in flight and while idle
 reset            Reset mid-stream, minimum length, each phase of assertion and release,
                  register transfers at the reset edge, random start states, access in
                  the first cycle after reset (section 7)
+reset_regs       Every register read right after a minimum-length reset in each phase,
+                 with ``SESSION_HI`` read before any ``SESSION_LO`` read (it must read 0)
 ===============  ==================================================================
 
 The runs reach 99.4% of the RTL's lines and 98.5% of its branches, and catch 29 of 30 mutants

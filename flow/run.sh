@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, view_sdc, readback_flat, views_check, eco1_synth, eco1, port_hold, ready_paths,
+#          views, view_sdc, readback_flat, views_check, eco_synth, eco, port_hold, ready_paths,
 #          hold_trace,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
@@ -110,48 +110,53 @@ case $stage in
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$flow_dir/useful_skew.tcl" 5_uhuru_useful_skew "$@"
         ;;
-    eco1_synth)
-        # Synthesis of the patched RTL in build/eco1/src (eco/eco1/prepare.sh)
-        export FLOW_VARIANT=eco1
-        orfs synth FLOW_VARIANT=eco1 \
-            VERILOG_FILES="$(ls "$project_dir"/build/eco1/src/rtl/*.sv | sort | tr '\n' ' ')" "$@"
+    eco_synth)
+        # Synthesis of an ECO's patched RTL in build/eco/NAME/src
+        # (scripts/eco_prepare.sh); the variant is the ECO's name
+        name=${ECO_NAME:?eco_synth needs ECO_NAME}
+        export FLOW_VARIANT=$name
+        orfs synth FLOW_VARIANT=$name \
+            VERILOG_FILES="$(ls "$project_dir"/build/eco/$name/src/rtl/*.sv | sort | tr '\n' ' ')" "$@"
         ;;
-    eco1)
-        # ECO 1 on the routed 1.0 database: plan, edit and global route,
-        # detailed route (again with more nets after DRT-1231), report, GDS
-        export FLOW_VARIANT=eco1
+    eco)
+        # A functional ECO on the routed database of ECO_BASE (default base):
+        # plan, edit and global route, detailed route (again with more nets
+        # after DRT-1231), report, GDS
+        name=${ECO_NAME:?eco needs ECO_NAME}
+        export FLOW_VARIANT=$name
+        export UHURU_ECO_BASE=${ECO_BASE:-base}
         results=$WORK_HOME/results/asap7/uhuru_sync
-        logs=$WORK_HOME/logs/asap7/uhuru_sync/eco1
-        export UHURU_ECO_PLAN=$results/eco1/eco1_plan.tcl
-        export UHURU_ECO_EXTRA=$results/eco1/eco1_extra_pins.txt
-        python3 "$project_dir/scripts/eco_cone.py" "$results/base/1_2_yosys.v" \
-            "$results/eco1/1_2_yosys.v" "$UHURU_ECO_PLAN"
-        run_tcl "$flow_dir/eco1.tcl" 6_uhuru_eco1 FLOW_VARIANT=eco1 "$@"
+        logs=$WORK_HOME/logs/asap7/uhuru_sync/$name
+        export UHURU_ECO_PLAN=$results/$name/eco_plan.tcl
+        export UHURU_ECO_EXTRA=$results/$name/eco_extra_pins.txt
+        python3 "$project_dir/scripts/eco_cone.py" "$results/$UHURU_ECO_BASE/1_2_yosys.v" \
+            "$results/$name/1_2_yosys.v" "$UHURU_ECO_PLAN"
+        run_tcl "$flow_dir/eco.tcl" 6_uhuru_eco FLOW_VARIANT=$name "$@"
         rm -f "$UHURU_ECO_EXTRA"
         touch "$UHURU_ECO_EXTRA"
         routed=0
         for attempt in 1 2 3 4; do
-            log=6_uhuru_eco1_route_$attempt
-            if run_tcl "$flow_dir/eco1_route.tcl" "$log" FLOW_VARIANT=eco1 "$@"; then
+            log=6_uhuru_eco_route_$attempt
+            if run_tcl "$flow_dir/eco_route.tcl" "$log" FLOW_VARIANT=$name "$@"; then
                 routed=1
                 break
             fi
             pin=$(sed -n 's/.*DRT-1231\] Pin \(\S*\) does not have access point.*/\1/p' \
                 "$logs/$log.log" | head -1 | tr -d '\\')
             if [ -z "$pin" ]; then
-                echo "eco1: routing attempt $attempt failed without DRT-1231"
+                echo "eco: routing attempt $attempt failed without DRT-1231"
                 exit 1
             fi
-            echo "eco1: attempt $attempt: $pin without access point; its net is routed again"
+            echo "eco: attempt $attempt: $pin without access point; its net is routed again"
             echo "$pin" >> "$UHURU_ECO_EXTRA"
         done
         if [ $routed -ne 1 ]; then
-            echo "eco1: not routed after 4 attempts"
+            echo "eco: not routed after 4 attempts"
             exit 1
         fi
-        orfs do-6_report FLOW_VARIANT=eco1 "$@"
-        cp "$results/base/6_final.sdc" "$results/eco1/6_final.sdc"
-        orfs do-gds FLOW_VARIANT=eco1 "$@"
+        orfs do-6_report FLOW_VARIANT=$name "$@"
+        cp "$results/$UHURU_ECO_BASE/6_final.sdc" "$results/$name/6_final.sdc"
+        orfs do-gds FLOW_VARIANT=$name "$@"
         ;;
     views)
         # One timing model (VIEW_MODE, CORNERS); the LEF with func slow

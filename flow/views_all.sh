@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/views_all.sh VIEWS_DIR VARIANT SIGNOFF_DIR
 #
-# VIEWS_DIR receives the views of the routed variant (base or eco1);
+# VIEWS_DIR receives the views of the routed variant (base or an ECO's);
 # SIGNOFF_DIR is the sign-off run of that variant, whose timing the flat
 # read-back is judged against. Steps:
 # 1. Per mode (func, shift) and corner (slow, fast), in four parallel jobs:

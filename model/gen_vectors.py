@@ -3,11 +3,10 @@
 # ============================================================================
 """Write the testbench's command, input and expected-output files.
 
-Usage: python3 model/gen_vectors.py [--out DIR | --eco1 DIR] [--check]
+Usage: python3 model/gen_vectors.py [--out DIR] [--check]
 
 For every run NAME the files DIR/NAME_cmd.hex, NAME_in.hex, NAME_axis.hex
-and NAME_fit.hex are written (default DIR: tb/vectors). --eco1 DIR writes
-only the runs that ECO 1 adds (reset_regs, release 1.1) to DIR.
+and NAME_fit.hex are written (default DIR: tb/vectors).
 --check compares with the files already there and writes nothing.
 """
 
@@ -146,7 +145,7 @@ def notch(start, width, chains=range(4)):
 class Run:
     """Commands, input beats and expected outputs of one testbench run."""
 
-    def __init__(self, name, seed, release="1.0"):
+    def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
         self.block = model.Block()
@@ -156,7 +155,7 @@ class Run:
         self.fits = []
         self.cycles = 0
         self.registers = {}
-        self.snapshot = model.Snapshot(release)
+        self.snapshot = model.Snapshot()
         self.enable = 1
         self.last_start = None
         self.undrained = False
@@ -924,15 +923,14 @@ def run_reset():
 
 
 def run_reset_regs():
-    """ECO 1: every register right after a minimum-length reset in each phase, SESSION_HI included.
+    """Every register right after a minimum-length reset in each phase, SESSION_HI included.
 
-    Release 1.1 (eco/eco1/): SESSION_HI reads 0 from a reset until the first
-    SESSION_LO read. Before each reset the block holds a state unlike the
+    SESSION_HI reads 0 from a reset until the first SESSION_LO read. Before each reset the block holds a state unlike the
     reset values: fits in a session, all three counters above 0, every setting
     and SESSION_SEL written, enable 0, and a snapshot of a fit, so a register
     that keeps its value through the reset reads wrong.
     """
-    run = Run("reset_regs", 111, release="1.1")
+    run = Run("reset_regs", 111)
     all_bits = 0xFFFFFFFF
     # (rst_n low in core_clk cycles, phase): the minimum in phase 0, and in
     # phase 1 the core_clk minimum and the axi_clk minimum (specification, section 7)
@@ -975,10 +973,7 @@ def run_reset_regs():
 
 
 RUNS = [run_workload, run_sessions, run_backpressure, run_gaps, run_lengths, run_fades,
-        run_slopes, run_csr, run_clear, run_reset]
-
-# The runs that ECO 1 adds to the bench (eco/eco1/prepare.sh)
-ECO1_RUNS = [run_reset_regs]
+        run_slopes, run_csr, run_clear, run_reset, run_reset_regs]
 
 
 # ----------------------------------------------------------------------------
@@ -986,15 +981,11 @@ ECO1_RUNS = [run_reset_regs]
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors of uhuru_sync.")
-    folders = parser.add_mutually_exclusive_group()
-    folders.add_argument("--out", default="tb/vectors", help="output folder")
-    folders.add_argument("--eco1", metavar="DIR", help="write only the runs of ECO 1 to DIR")
+    parser.add_argument("--out", default="tb/vectors", help="output folder")
     parser.add_argument("--check", action="store_true", help="compare with the files there")
     args = parser.parse_args()
 
     builds, out = RUNS, args.out
-    if args.eco1 is not None:
-        builds, out = ECO1_RUNS, args.eco1
     os.makedirs(out, exist_ok=True)
     stale = []
     for build in builds:

@@ -333,12 +333,6 @@ def fit_record(session, n_tones, degenerate, overlength, no_prev, slope, interce
 # -----------------------------------------------------------------------------
 # Session read-back snapshot (doc/interface.rst, section 6)
 # -----------------------------------------------------------------------------
-# Releases whose register behaviour the model knows. They differ only in the
-# SESSION_HI snapshot: in 1.0 it has no reset, so SESSION_HI is undefined
-# until the first SESSION_LO read after power-up and a reset keeps it. ECO 1
-# (release 1.1) resets it, so SESSION_HI reads 0 from a reset until the next
-# SESSION_LO read.
-RELEASES = ("1.0", "1.1")
 SNAPSHOT_INTERCEPT_MASK = (1 << LINE_INTERCEPT_W) - 1
 
 
@@ -346,12 +340,11 @@ class Snapshot:
     """SESSION_LO and SESSION_HI as the register file returns them.
 
     session_lo() and session_hi() give (expected value, mask of the defined bits).
+    The snapshot is reset: SESSION_HI reads 0 from a reset until the next
+    SESSION_LO read.
     """
 
-    def __init__(self, release="1.0"):
-        if release not in RELEASES:
-            raise ValueError(f"unknown release {release}")
-        self.release = release
+    def __init__(self):
         self.lo = 0
         self.intercept = 0
         self.hi_mask = 0
@@ -364,10 +357,9 @@ class Snapshot:
         self.hi_mask = SNAPSHOT_INTERCEPT_MASK if entry["valid"] else 0
 
     def reset(self):
-        """1.1: the whole SESSION_HI word reads 0 until the next SESSION_LO read."""
-        if self.release != "1.0":
-            self.intercept = 0
-            self.hi_mask = 0xFFFFFFFF
+        """The whole SESSION_HI word reads 0 until the next SESSION_LO read."""
+        self.intercept = 0
+        self.hi_mask = 0xFFFFFFFF
 
     def session_lo(self):
         return self.lo, 0x0FFFFFFF if self.lo & 1 else 0x1

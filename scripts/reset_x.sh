@@ -8,7 +8,7 @@
 #   --reset-cycles  rst_n low time in core_clk cycles, default 8 (the minimum
 #                   of the interface specification, section 5)
 #   --tb            bench folder holding reset_x_tb.sv and models/, default
-#                   tb (ECO 1: build/eco1/src/tb, from eco/eco1/prepare.sh)
+#                   tb (an ECO's: build/eco/NAME/src/tb, scripts/eco_prepare.sh)
 #   --work          folder for the work files, default build/gatesim/reset_x
 #
 # Icarus runs TB/reset_x_tb.sv on each netlist. Work files go to

@@ -101,3 +101,15 @@ max = 72
 [[goal]]
 figure = "die_area_um2"
 max = 47477.2
+
+# Release 2.0, power and area recovery of the signed-off 1.2 block, with the
+# same function, outline, pins and limits. Power on the workload run of the
+# locked bench at the typical corner: at most 79.0 mW (83.2 mW in 1.2).
+[[goal]]
+figure = "power_mw"
+max = 79.0
+
+# Standard-cell area without the SRAMs: at most 17,000 um2 (18,716 um2 in 1.2).
+[[goal]]
+figure = "cell_area_um2"
+max = 17000

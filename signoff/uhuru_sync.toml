@@ -1,9 +1,8 @@
 # ============================================================================
-# uhuru_sync.toml : sign-off configuration of the flat block, release 1.0
+# uhuru_sync.toml : sign-off configuration of the flat block
 # ============================================================================
-# The routed block of the 1.0 design (rtl/, tb/). ECO 1 has its own
-# configuration, signoff/uhuru_sync_eco1.toml; both include the settings that
-# they share from signoff/uhuru_sync.common.toml.
+# The routed block of rtl/ with the bench of tb/. The settings that an ECO's
+# configuration would share stay in signoff/uhuru_sync.common.toml.
 include = ["signoff/uhuru_sync.limits.toml", "signoff/uhuru_sync.common.toml"]
 design = "design.json"
 patience = 4

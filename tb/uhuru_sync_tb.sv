@@ -4,6 +4,8 @@
 // One run per +test=NAME. The run follows tb/vectors/NAME_cmd.hex, sends
 // NAME_in.hex and compares every output beat and fit record, in order, with
 // NAME_axis.hex and NAME_fit.hex (all written by model/gen_vectors.py).
+// +vectors=DIR reads them from DIR instead of tb/vectors, relative to the
+// folder the bench runs from (ECO 1: build/eco1/src/tb/vectors).
 // The bench drives and samples at falling edges of core_clk, so no input
 // changes at a rising edge and every handshake is judged on settled values.
 module uhuru_sync_tb;
@@ -58,6 +60,7 @@ module uhuru_sync_tb;
   logic  axi_clk = 1'b0;
   real   period_ns = 1.0;
   string test_name = "";
+  string vectors = "tb/vectors/";
 
   // axi_clk toggles on every rising edge of core_clk, in the same step, so
   // the rising edges of both clocks coincide.
@@ -1043,15 +1046,20 @@ module uhuru_sync_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
     end
-    cmd_mem[0] = '0;
-    $readmemh({"tb/vectors/", test_name, "_cmd.hex"}, cmd_mem);
-    $readmemh({"tb/vectors/", test_name, "_in.hex"}, in_mem);
-    $readmemh({"tb/vectors/", test_name, "_axis.hex"}, axis_mem);
-    $readmemh({"tb/vectors/", test_name, "_fit.hex"}, fit_mem);
-    if (cmd_mem[0][159:152] !== OP_SEED) begin
-      fail($sformatf("no commands in tb/vectors/%s_cmd.hex", test_name));
+    if ($value$plusargs("vectors=%s", vectors)) begin
+      if (vectors.substr(vectors.len() - 1, vectors.len() - 1) != "/") begin
+        vectors = {vectors, "/"};
+      end
     end
-    $display("note: run %s, core_clk period %0.3f ns", test_name, period_ns);
+    cmd_mem[0] = '0;
+    $readmemh({vectors, test_name, "_cmd.hex"}, cmd_mem);
+    $readmemh({vectors, test_name, "_in.hex"}, in_mem);
+    $readmemh({vectors, test_name, "_axis.hex"}, axis_mem);
+    $readmemh({vectors, test_name, "_fit.hex"}, fit_mem);
+    if (cmd_mem[0][159:152] !== OP_SEED) begin
+      fail($sformatf("no commands in %s%s_cmd.hex", vectors, test_name));
+    end
+    $display("note: run %s, core_clk period %0.3f ns, vectors from %s", test_name, period_ns, vectors);
 
     pc = 0;
     forever begin

@@ -1,7 +1,7 @@
 # ============================================================================
-# eco1_route.tcl : detailed routing, antenna repair and fill after ECO 1
+# eco_route.tcl : detailed routing, antenna repair and fill after an ECO
 # ============================================================================
-# Usage: flow/run.sh eco1   (reads 5_eco_grt.odb of FLOW_VARIANT, writes its
+# Usage: flow/run.sh eco   (reads 5_eco_grt.odb of FLOW_VARIANT, writes its
 # 6_1_fill.odb and .sdc for the final report and GDS)
 #
 # UHURU_ECO_EXTRA names a file of pins that the router found without an
@@ -10,7 +10,7 @@
 # from the log, adds it to that file and tries again.
 
 set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/$::env(FLOW_VARIANT)
-set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/base
+set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/$::env(UHURU_ECO_BASE)
 
 read_db $eco_dir/5_eco_grt.odb
 set block [ord::get_db_block]
@@ -36,7 +36,7 @@ utl::info FLW 986 "$extra more nets lose their wires after earlier attempts."
 # The flow's own detailed route settings; the layers (M2 to M7) are the
 # database's, set at the floorplan
 set route_args [list \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc_eco1.rpt \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
     -droute_end_iter 64 -verbose 1]
 
 detailed_route {*}$route_args
@@ -46,11 +46,11 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 utl::info FLW 988 "$antennas nets break the antenna rule after the ECO route."
 
 # The router's own violations, from its report: none may be left
-set drc_report $::env(REPORTS_DIR)/5_route_drc_eco1.rpt
+set drc_report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 if {![file exists $drc_report]} {
     utl::error FLW 990 "No router report $drc_report."
 }

@@ -1,12 +1,13 @@
 # ============================================================================
-# eco1.tcl : functional ECO 1 on the routed 1.0 database
+# eco.tcl : functional ECO on a routed database
 # ============================================================================
-# Usage: flow/run.sh eco1   (openroad, ORFS environment; reads 6_final.odb of
-# the variant base and the plan of scripts/eco_cone.py in UHURU_ECO_PLAN,
-# writes 5_eco_grt.odb of the variant eco1; flow/eco1_route.tcl routes it)
+# Usage: flow/run.sh eco   (openroad, ORFS environment; reads 6_final.odb of
+# the variant UHURU_ECO_BASE and the plan of scripts/eco_cone.py in
+# UHURU_ECO_PLAN, writes 5_eco_grt.odb of FLOW_VARIANT, the ECO's name;
+# flow/eco_route.tcl routes it)
 #
 #   1. the plan's cells (the changed registers' new fan-in cones) are created
-#      under their module's prefix as eco1_cell_N, on new nets eco1_net_N,
+#      under their module's prefix as NAME_cell_N, on new nets NAME_net_N,
 #      with the nets that the plan reuses found through their old drivers;
 #   2. each changed register pin is moved onto its new cone;
 #   3. cells that drive nothing any more are removed, back through their
@@ -17,9 +18,10 @@
 #   5. the nets whose pins changed lose their wires and are routed again
 #      globally, incrementally.
 
-set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/base
+set base_dir $::env(WORK_HOME)/results/asap7/uhuru_sync/$::env(UHURU_ECO_BASE)
 set eco_dir  $::env(WORK_HOME)/results/asap7/uhuru_sync/$::env(FLOW_VARIANT)
 set plan     $::env(UHURU_ECO_PLAN)
+set eco_name $::env(FLOW_VARIANT)
 file mkdir $eco_dir
 
 read_db $base_dir/6_final.odb
@@ -39,19 +41,19 @@ if {[llength $eco_rewire] == 0} {
 # 1. New cells and nets
 # ----------------------------------------------------------------------------
 # The database keeps the brackets of hierarchical names escaped
-proc eco1_db_name {name} {
+proc eco_db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
-proc eco1_find_inst {name} {
-    set inst [[ord::get_db_block] findInst [eco1_db_name $name]]
+proc eco_find_inst {name} {
+    set inst [[ord::get_db_block] findInst [eco_db_name $name]]
     if {$inst eq "NULL"} {
         utl::error FLW 971 "The database has no instance $name."
     }
     return $inst
 }
 
-proc eco1_is_output {master pin} {
+proc eco_is_output {master pin} {
     set mterm [$master findMTerm $pin]
     if {$mterm eq "NULL"} {
         utl::error FLW 972 "[$master getName] has no pin $pin."
@@ -67,7 +69,7 @@ foreach entry $eco_reuse {
     lassign $entry prefix net refs
     foreach ref $refs {
         lassign $ref kind cell pin
-        set inst [$block findInst [eco1_db_name "$prefix/$cell"]]
+        set inst [$block findInst [eco_db_name "$prefix/$cell"]]
         if {$inst eq "NULL"} {
             continue
         }
@@ -91,8 +93,8 @@ foreach entry $eco_cells {
         utl::error FLW 974 "No master $master_name."
     }
     foreach {pin net} $pins {
-        if {[eco1_is_output $master $pin]} {
-            set net_map($prefix,$net) [odb::dbNet_create $block "$prefix/eco1_net_$count"]
+        if {[eco_is_output $master $pin]} {
+            set net_map($prefix,$net) [odb::dbNet_create $block "$prefix/${eco_name}_net_$count"]
             incr count
         }
     }
@@ -101,7 +103,7 @@ set count 0
 foreach entry $eco_cells {
     lassign $entry prefix cell master_name pins
     set master [$db findMaster $master_name]
-    set inst [odb::dbInst_create $block $master "$prefix/eco1_cell_$count"]
+    set inst [odb::dbInst_create $block $master "$prefix/${eco_name}_cell_$count"]
     incr count
     foreach {pin net} $pins {
         if {![info exists net_map($prefix,$net)]} {
@@ -120,7 +122,7 @@ set touched_nets {}
 set dead_candidates {}
 foreach entry $eco_rewire {
     lassign $entry prefix cell pin net
-    set inst [eco1_find_inst "$prefix/$cell"]
+    set inst [eco_find_inst "$prefix/$cell"]
     set iterm [$inst findITerm $pin]
     set old_net [$iterm getNet]
     if {$old_net ne "NULL"} {
@@ -135,7 +137,7 @@ utl::info FLW 977 "[llength $eco_rewire] register pins moved onto new cones."
 # ----------------------------------------------------------------------------
 # 3. Sweep of cells that drive nothing
 # ----------------------------------------------------------------------------
-proc eco1_has_loads {net} {
+proc eco_has_loads {net} {
     if {[llength [$net getBTerms]] > 0} {
         return 1
     }
@@ -151,7 +153,7 @@ set removed {}
 while {[llength $dead_candidates] > 0} {
     set net [lindex $dead_candidates 0]
     set dead_candidates [lrange $dead_candidates 1 end]
-    if {[info exists gone($net)] || [eco1_has_loads $net]} {
+    if {[info exists gone($net)] || [eco_has_loads $net]} {
         continue
     }
     set drivers {}
@@ -169,7 +171,7 @@ while {[llength $dead_candidates] > 0} {
         }
         set live 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco1_has_loads [$iterm getNet]]} {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco_has_loads [$iterm getNet]]} {
                 set live 1
             }
         }
@@ -207,10 +209,10 @@ while {[llength $dead_candidates] > 0} {
         odb::dbNet_destroy $net
     }
 }
-set handle [open $::env(REPORTS_DIR)/eco1_removed.txt w]
+set handle [open $::env(REPORTS_DIR)/eco_removed.txt w]
 puts $handle [join $removed "\n"]
 close $handle
-utl::info FLW 978 "[llength $removed] cells removed (reports/eco1_removed.txt)."
+utl::info FLW 978 "[llength $removed] cells removed (reports/eco_removed.txt)."
 
 # ----------------------------------------------------------------------------
 # 4. Placement with every start cell locked
@@ -218,7 +220,7 @@ utl::info FLW 978 "[llength $removed] cells removed (reports/eco1_removed.txt)."
 # A new cell goes to the mean place of the placed cells it joins; nets with
 # more than 24 pins (resets, selects) pull only a cell that has no other
 # neighbour. A cell that joins only new cells is placed in a later pass.
-proc eco1_centroid {inst max_pins} {
+proc eco_centroid {inst max_pins} {
     set sx 0
     set sy 0
     set n 0
@@ -249,9 +251,9 @@ for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
     set left {}
     set placed_now {}
     foreach inst $unplaced {
-        set place [eco1_centroid $inst 24]
+        set place [eco_centroid $inst 24]
         if {$place eq {} && $pass > 0} {
-            set place [eco1_centroid $inst 1000000]
+            set place [eco_centroid $inst 1000000]
         }
         if {$place eq {}} {
             lappend left $inst
@@ -346,10 +348,10 @@ foreach net [lsort -unique $touched_nets] {
     }
 }
 global_route -end_incremental
-set handle [open $::env(REPORTS_DIR)/eco1_nets.txt w]
+set handle [open $::env(REPORTS_DIR)/eco_nets.txt w]
 puts $handle [join [lsort $rerouted] "\n"]
 close $handle
-utl::info FLW 981 "[llength $rerouted] nets to route again (reports/eco1_nets.txt)."
+utl::info FLW 981 "[llength $rerouted] nets to route again (reports/eco_nets.txt)."
 
 write_db $eco_dir/5_eco_grt.odb
 utl::info FLW 982 "Wrote $eco_dir/5_eco_grt.odb"

@@ -14,10 +14,19 @@ cells fill the rest. `runs/eco1_cells.png` outlines the ECO's 84 cells in `u_csr
 
 ## Status
 
-Release 1.2 is **signed off**: the design of release 1.1 (ECO 1 on the 1.0 routed database,
-with its own sign-off configuration `signoff/uhuru_sync_eco1.toml`) with new hand-off views,
-on one uninterrupted release run. ECO 1 changes one behaviour of 1.0: after a reset,
-`SESSION_HI` reads 0 until the first `SESSION_LO` read (`doc/interface.rst` section 6).
+Release 1.2 (`b0f2178`) is **signed off** and remains the released design. It is rebuilt
+from its own commit (section Releases). `main` now carries release 2.0, a power and area
+recovery of the same block (same function, pins, outline, macro placement and limits, with
+the locked goals of at most 79.0 mW on the workload and at most 17,000 um2 of standard-cell
+area). 2.0 is not signed off yet.
+
+ECO 1 is part of the RTL from 2.0 on: the `SESSION_HI` snapshot register has its synchronous
+reset in `rtl/csr.sv`, the model writes the `reset_regs` vectors with the others, and the
+bench in `tb/` is release 1.1's bench, with eleven runs. The ECO's patch folder and its
+sign-off configuration are gone from `main`. The functional ECO stage stays for the next ECO
+(section Commands, `make eco`).
+
+The figures below are those of release 1.2.
 
 The release run (`runs/views_1_2.rst` section 10) was `make signoff` of `b0f2178` in a clean
 clone with an empty `build/`, alone on the machine, neither pulled nor held: 2026-12-24,
@@ -85,15 +94,14 @@ Closed:
   (`doc/integration.rst`).
 - Bit-exact Python model (`model/`), self-checking bench (`tb/uhuru_sync_tb.sv`, ten runs; the
   ECO's bench adds `reset_regs`).
-- RTL of every unit at full size (`rtl/`, the frozen 1.0 design), with `PHASOR_W` = 12; ECO 1
-  as a patch (`eco/eco1/`).
+- RTL of every unit at full size (`rtl/`), with `PHASOR_W` = 12 and ECO 1's snapshot reset.
 - Constraints for both modes (`flow/uhuru_sync.sdc`), and the flow from synthesis to GDS with
   the project's hooks: floorplan, SRAM and pin placement, M7 reservation, power grid to M9, scan
   swap and stitching by clock gate, clock tree hooks with the `axi_clk` balance, useful skew
   after global route.
-- Functional ECO stage (`make eco1`): cone planner by simulation signatures
-  (`scripts/eco_cone.py`), cone copy, sweep and locked placement (`flow/eco1.tcl`), route with
-  DRT-1231 retries (`flow/eco1_route.tcl`). The 1.0 timing ECO stage (`flow/eco.tcl`,
+- Functional ECO stage (`make eco ECO=eco/NAME`): cone planner by simulation signatures
+  (`scripts/eco_cone.py`), cone copy, sweep and locked placement (`flow/eco.tcl`), route with
+  DRT-1231 retries (`flow/eco_route.tcl`). The 1.0 timing ECO stage (then `flow/eco.tcl`,
   `make eco`) was removed: no pass needed it and its route never finished (`runs/eco.rst`).
 - Hand-off views of 1.2 from the ECO 1 database (`runs/views_1_2.rst`, `doc/integration.rst`
   sections 4, 5 and 9): SDC files that state the budgets against one reference register pin
@@ -137,13 +145,18 @@ Releases are named by commit on `main` (the tag `v1.0` also marks 1.0).
 | 1.0 | `fa933cd` | RTL, flow and scripts of `7bb46f2` | fourth pass: `make signoff` on a clean checkout of `7bb46f2`, SIGNOFF PASS; `--release` PASS (`runs/fourth_pass.rst`) |
 | 1.1 | `7271edb` | 1.0 plus ECO 1 (`eco/eco1/`), on the 1.0 routed database; ECO scripts of `360fd3d` | release run of `runs/eco1.rst`: ECO 1 SIGNOFF PASS, 29 checks; `--release` PASS; views read back |
 | 1.2 | `b0f2178` | the 1.1 design; new views (`flow/views_all.sh` and its scripts) | release run of `runs/views_1_2.rst` section 10: `make signoff` alone on a clean clone, 1.0 SIGNOFF PASS (28), ECO 1 SIGNOFF PASS (29); views: model agreement listed; `--release` PASS (30) |
+| 2.0 | not released | ECO 1 in the RTL; power and area recovery (`runs/recovery.rst`) | none yet |
+
+A release is rebuilt from a clean clone of its commit with an empty `build/`, by `make
+signoff` and then `make views` (releases 1.1 and 1.2: `make -o route -o eco1 views`),
+alone on the machine. Each commit's README names the commands of that commit.
 
 CI: `.ci/run` on a clean clone of `b296778` (the 1.2 release record) with an empty HOME passed
 in 14 min 7 s; on `7271edb` (1.1) it passed in 14 min 39 s.
 
-Both configurations record into `runs/signoff.csv` under their own names (`uhuru_sync` for
-1.0, `uhuru_sync_eco1` for 1.1): the `record` check and `--record` read and write only the rows
-of the running configuration, so neither overwrites the other's.
+`runs/signoff.csv` holds the recorded figures under each configuration's name: `uhuru_sync`
+(1.0 until 2.0 is recorded) and `uhuru_sync_eco1` (1.1 and 1.2). The `record` check and
+`--record` read and write only the rows of the running configuration.
 
 ## Size against the estimate
 
@@ -180,14 +193,13 @@ The fourth pass placed 149,805 cells.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the 1.0 design, one module per file; `rtl/gen/` generates the sine table |
+| `rtl/` | SystemVerilog of the design, one module per file; `rtl/gen/` generates the sine table |
 | `tb/` | Top-level bench, gate-level benches, SRAM, clock-gate and flop models, vectors |
-| `eco/eco1/` | ECO 1: RTL and bench patches, `prepare.sh`, design description, bench and except helpers |
 | `model/` | Reference model, vector generator, model tests |
 | `tests/` | Unit benches against the model; hand-written probes in `tests/cases/` |
-| `flow/` | ORFS configuration, SDC, hook scripts, the ECO 1 stage, the view sessions and `views_all.sh` |
+| `flow/` | ORFS configuration, SDC, hook scripts, the functional ECO stage, the view sessions and `views_all.sh` |
 | `scripts/` | The project's own checks, measurements and the ECO planner |
-| `signoff/` | Sign-off configurations (1.0, ECO 1, shared settings), locked limits, pending list |
+| `signoff/` | Sign-off configuration, shared settings, locked limits, pending list |
 | `doc/` | Specification, interface, integration notes, review table |
 | `runs/` | Run table, run records, reports and `signoff.csv` |
 
@@ -201,28 +213,36 @@ signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosy
 
 - `.ci/run`: the CI entry point. It runs `make test`.
 - `make test`: model tests, vector check, unit benches, then side by side `signoff run --only
-  lock,design,bench,coverage,mutants` of 1.0 and `--only lock,design,bench` of ECO 1 (6 jobs),
-  and the flow through placement in variant `ci` (8 threads), followed by `signoff run
-  --early` on that database and `scripts/check_floorplan.tcl`.
+  lock,design,bench,coverage,mutants` (6 jobs) and the flow through placement in variant `ci`
+  (8 threads), followed by `signoff run --early` on that database and
+  `scripts/check_floorplan.tcl`.
 - `make flow`: synthesis through detailed placement with reports.
 - `make route`: clock tree, global route, useful skew, detailed route, final report and GDS of
-  the 1.0 database (12 threads).
-- `make eco1`: ECO 1 on the routed 1.0 database (variant `eco1`; detailed route at 8 threads,
-  44.2 GB peak: run it alone). Redone only when its inputs' content changes.
-- `make measure [VARIANT=eco1]`: the project's own checks on the routed block, into
-  `build/measure` or `build/measure_eco1`. Every step runs; the target fails at the end and
-  names each miss in `failed`.
-- `make signoff`: the 1.0 flow, its measurements and sign-off, then ECO 1, its measurements and
-  sign-off, each sign-off with `--record`; it fails at the end if any step missed. A release
-  run is run alone: a clean clone, an empty `build/`, no other job on the machine, no pull
-  and no hold while it runs (about four hours; two detailed routes near 45 GB each).
-- `make views`: the views from the ECO 1 database into `build/views` (`VIEWS_VARIANT=base`
-  for 1.0's), by `flow/views_all.sh`: GDS, LEF abstract with the reserved M7 tracks open,
-  Liberty models of func and shift at SS and FF (one session each), netlist, SPEF,
-  `uhuru_sync_func.sdc` and `uhuru_sync_shift.sdc`; the LEF's M7 check; the flat read-back in
-  plain `sta` judged against the variant's sign-off run (which must exist); the model
-  read-back on a one-instance top judged against the flat one. 5 min 14 s on the 1.2
-  release run's build. After `make signoff`, `make -o route -o eco1 views` builds them
-  without revisiting the flow's stages.
+  the routed database (variant `base`, 12 threads).
+- `make measure`: the project's own checks on the routed block, into `build/measure`. Every
+  step runs; the target fails at the end and names each miss in `failed`.
+- `make signoff`: the flow, its measurements and sign-off with `--record`; it fails at the end
+  if any step missed. A release run is run alone: a clean clone, an empty `build/`, no other
+  job on the machine, no pull and no hold while it runs (the detailed route peaks near 45 GB).
+- `make views`: the hand-off views into `build/views`, by `flow/views_all.sh`: GDS, LEF
+  abstract with the reserved M7 tracks open, Liberty models of func and shift at SS and FF
+  (one session each), netlist, SPEF, `uhuru_sync_func.sdc` and `uhuru_sync_shift.sdc`; the
+  LEF's M7 check; the flat read-back in plain `sta` judged against the sign-off run (which
+  must exist); the model read-back on a one-instance top judged against the flat one. After
+  `make signoff`, `make -o route views` builds them without revisiting the flow's stages.
+- `make eco ECO=eco/NAME [ECO_BASE=base]`: a functional ECO on the routed database. The
+  folder `eco/NAME` holds the ECO's patches (`patch -p1` against `rtl/`, `tb/` and `model/`).
+  `scripts/eco_prepare.sh` applies them to a copy in `build/eco/NAME/src` and writes the
+  bench vectors from the patched model; the copy is synthesised as variant `NAME`;
+  `scripts/eco_cone.py` plans the changed registers' fan-in cones by simulation signatures;
+  `flow/eco.tcl` copies them into the routed database, sweeps the dead cells and places the
+  new ones with every old cell locked; `flow/eco_route.tcl` routes them (retrying with more
+  nets after DRT-1231); the final report and GDS follow. The stage is redone only when its
+  inputs' content changes. Its sign-off needs a configuration of its own that includes
+  `signoff/uhuru_sync.limits.toml` and `signoff/uhuru_sync.common.toml`, names the ECO's
+  files and design description, and holds a `[frozen]` table against the routed database
+  (release 1.1's `signoff/uhuru_sync_eco1.toml` at `b0f2178` is the example). `make measure
+  VARIANT=NAME` measures it. The detailed route peaked at 44.7 GB at 8 threads for ECO 1: run
+  it alone.
 
 Every result goes under `build/`.
