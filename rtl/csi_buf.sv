@@ -275,12 +275,30 @@ module csi_buf (
       if (beat_valid & beat_last & (write_set == 1'(s))) begin
         last_k_q[s] <= beat_k;
       end
-
-      if (fit_done & (analysis_set_q == 1'(s))) begin
-        theta0_q[s] <= fit_intercept + 26'd512;
-        slope_q[s]  <= fit_slope;
-      end
     end
+
+    // Line of the set, clocked only on the edge that writes it
+    logic        line_clk;
+    logic        line_write;
+    logic [25:0] line_theta0_q;
+    logic [25:0] line_slope_q;
+
+    assign line_write = fit_done & (analysis_set_q == 1'(s));
+
+    clock_gate u_clock_gate (
+      .clk_in      (core_clk),
+      .enable      (line_write),
+      .test_enable (scan_en),
+      .clk_out     (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_theta0_q <= fit_intercept + 26'd512;
+      line_slope_q  <= fit_slope;
+    end
+
+    assign theta0_q[s] = line_theta0_q;
+    assign slope_q[s]  = line_slope_q;
   end
 
   // ==========================================================================

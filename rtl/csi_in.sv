@@ -8,6 +8,7 @@ module csi_in (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // CSI in
   input  logic [127:0] s_axis_tdata,
@@ -179,18 +180,28 @@ module csi_in (
   end
 
   always_ff @(posedge core_clk) begin
-    if (capture) begin
-      context_ref_chain         <= ref_chain_setting;
-      context_track_shift       <= track_shift_setting;
-      context_fade_thresh       <= fade_thresh_setting;
-      context_weight_shift_q    <= weight_shift_setting;
-      context_session_slope     <= session_slope;
-      context_session_intercept <= session_intercept;
-    end
-
     if (beat_valid & beat_last) begin
       context_overlength <= beat_overlength_q;
     end
+  end
+
+  // Settings and session line, clocked only on the capture edge
+  logic context_clk;
+
+  clock_gate u_clock_gate (
+    .clk_in      (core_clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .clk_out     (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    context_ref_chain         <= ref_chain_setting;
+    context_track_shift       <= track_shift_setting;
+    context_fade_thresh       <= fade_thresh_setting;
+    context_weight_shift_q    <= weight_shift_setting;
+    context_session_slope     <= session_slope;
+    context_session_intercept <= session_intercept;
   end
 
   // The first beat meets the angle lanes before its context is captured

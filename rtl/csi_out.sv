@@ -8,6 +8,7 @@ module csi_out (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // corrected tones
   input  logic         tone_valid,
@@ -52,6 +53,7 @@ module csi_out (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
     .push       (tone_push),
     .push_data  ({tone_last, tone_session, tone_data}),
     .count      (),
@@ -88,11 +90,13 @@ module csi_out (
   assign record_room = (3'(reserved_q) + 3'(record_count)) < 3'd2;
 
   stream_fifo #(
-    .WIDTH (64)
+    .WIDTH     (64),
+    .TAIL_GATE (1'b1)
   ) u_record_fifo (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
     .push       (record_push),
     .push_data  (record_data),
     .count      (record_count),

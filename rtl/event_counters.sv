@@ -7,6 +7,7 @@
 module event_counters (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // events
   input  logic        fit_event,
@@ -19,23 +20,60 @@ module event_counters (
   output logic [31:0] overlength_count
 );
 
-  always_ff @(posedge core_clk) begin
+  // Clock gates
+  // Each counter is clocked only on its own events and while reset. The
+  // registered reset drives both the enable and the reset term, so a gate
+  // is open on exactly the edges that load the reset value.
+  logic meas_clk;
+  logic degenerate_clk;
+  logic overlength_clk;
+  logic degenerate_fit;
+
+  assign degenerate_fit = fit_event & degenerate_event;
+
+  clock_gate u_meas_gate (
+    .clk_in      (core_clk),
+    .enable      (~rst_n | fit_event),
+    .test_enable (scan_en),
+    .clk_out     (meas_clk)
+  );
+
+  clock_gate u_degenerate_gate (
+    .clk_in      (core_clk),
+    .enable      (~rst_n | degenerate_fit),
+    .test_enable (scan_en),
+    .clk_out     (degenerate_clk)
+  );
+
+  clock_gate u_overlength_gate (
+    .clk_in      (core_clk),
+    .enable      (~rst_n | overlength_event),
+    .test_enable (scan_en),
+    .clk_out     (overlength_clk)
+  );
+
+  // Counts
+  always_ff @(posedge meas_clk) begin
     if (!rst_n) begin
-      meas_count       <= '0;
+      meas_count <= '0;
+    end else begin
+      meas_count <= meas_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge degenerate_clk) begin
+    if (!rst_n) begin
       degenerate_count <= '0;
+    end else begin
+      degenerate_count <= degenerate_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge overlength_clk) begin
+    if (!rst_n) begin
       overlength_count <= '0;
     end else begin
-      if (fit_event) begin
-        meas_count <= meas_count + 32'd1;
-      end
-
-      if (fit_event & degenerate_event) begin
-        degenerate_count <= degenerate_count + 32'd1;
-      end
-
-      if (overlength_event) begin
-        overlength_count <= overlength_count + 32'd1;
-      end
+      overlength_count <= overlength_count + 32'd1;
     end
   end
 

@@ -110,7 +110,6 @@ module fit_solve (
     count_source_e count_source;
     logic [1:0]    count_index;
     shift_source_e shift_source;
-    logic [1:0]    shift_index;
     issue_e        issue;
   } select_t;
 
@@ -119,7 +118,6 @@ module fit_solve (
     result.recip_from_sum = at_step == 5'd12;
     result.recip_index    = at_step[1:0];
     result.count_index    = at_step[1:0];
-    result.shift_index    = 2'(at_step - 5'd5);
     if (at_step == 5'd16) begin
       result.count_source = COUNT_SUM;
     end else if (at_step == 5'd24) begin
@@ -154,6 +152,11 @@ module fit_solve (
       result.issue = ISSUE_NONE;
     end
     return result;
+  endfunction
+
+  // Steps 5 to 8 shift D 0 to 3, steps 9 to 12 shift Nc 0 to 3
+  function automatic logic [1:0] shift_chain_of(input logic [4:0] at_step);
+    return 2'(at_step - 5'd5);
   endfunction
 
   // ==========================================================================
@@ -197,6 +200,31 @@ module fit_solve (
     .test_enable (scan_en),
     .clk_out     (solver_clk)
   );
+
+  // Chain index of the mantissa shift
+  // Registered twice, one copy for the Nc mantissas and one for the rest, to
+  // split the fan-out at the start of the solver's worst setup path. keep on
+  // each process stops synthesis from merging the two copies.
+  logic [1:0] shift_chain;
+  logic [1:0] shift_chain_nc;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      shift_chain <= shift_chain_of(5'd0);
+    end else begin
+      shift_chain <= shift_chain_of(step_next);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      shift_chain_nc <= shift_chain_of(5'd0);
+    end else begin
+      shift_chain_nc <= shift_chain_of(step_next);
+    end
+  end
 
   // ==========================================================================
   // Chain fields
@@ -291,7 +319,6 @@ module fit_solve (
   logic        [67:0] shift_out;
   logic signed [31:0] norm_mantissa;
   logic signed [7:0]  norm_exponent;
-  logic        [1:0]  shift_chain;
 
   always_comb begin
     case (select.count_source)
@@ -322,9 +349,6 @@ module fit_solve (
     end
   end
 
-  // Steps 5 to 8 shift D 0 to 3, steps 9 to 12 shift Nc 0 to 3
-  assign shift_chain = select.shift_index;
-
   always_comb begin
     case (select.shift_source)
       SHIFT_SUM: begin
@@ -336,7 +360,7 @@ module fit_solve (
         shift_zeros = norm_zeros;
       end
       SHIFT_NC: begin
-        shift_in    = nc_chain[shift_chain];
+        shift_in    = nc_chain[shift_chain_nc];
         shift_zeros = nc_zeros[shift_chain];
       end
       default: begin

@@ -7,6 +7,7 @@
 module session_state (
   input  logic               core_clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // read port of the tracker seed and the solver
   input  logic [3:0]         rd_session,
@@ -46,11 +47,31 @@ module session_state (
   end
 
   // Lines, not reset: a line is read only while its valid bit is set
-  always_ff @(posedge core_clk) begin
-    if (wr_en && !clear) begin
-      slope[wr_session]     <= wr_slope;
-      intercept[wr_session] <= wr_intercept;
+  // Every entry has its own clock gate, open only on the edge that writes the
+  // entry, so the lines carry no hold mux. The enable is the write condition
+  // from flops and never a registered copy, which would close one edge late.
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic               entry_clk;
+    logic               entry_write;
+    logic signed [26:0] slope_q;
+    logic        [29:0] intercept_q;
+
+    assign entry_write = wr_en & ~clear & (wr_session == 4'(i));
+
+    clock_gate u_clock_gate (
+      .clk_in      (core_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slope_q     <= wr_slope;
+      intercept_q <= wr_intercept;
     end
+
+    assign slope[i]     = slope_q;
+    assign intercept[i] = intercept_q;
   end
 
   // Reads

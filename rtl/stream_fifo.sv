@@ -5,11 +5,13 @@
 // head when it is free or leaving, otherwise in the tail. Latency 1 cycle.
 
 module stream_fifo #(
-  parameter int WIDTH = 64
+  parameter int WIDTH     = 64,
+  parameter bit TAIL_GATE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             port_rst_n,
+  input  logic             scan_en,
 
   // push side
   input  logic             push,
@@ -60,7 +62,7 @@ module stream_fifo #(
     end
   end
 
-  // Data
+  // Head
   always_ff @(posedge clk) begin
     if (tail_valid_q) begin
       if (pop) begin
@@ -69,9 +71,30 @@ module stream_fifo #(
     end else if (push & (pop | ~out_valid)) begin
       out_data <= push_data;
     end
+  end
 
-    if (push & out_valid & ~(pop & ~tail_valid_q)) begin
+  // Tail
+  if (TAIL_GATE) begin : g_tail_gate
+    // Clocked on every push behind a valid head, so out_ready stays off the
+    // gate's enable. A push that meets the pop of the only entry also loads
+    // the tail, which is then empty and never read.
+    logic tail_clk;
+
+    clock_gate u_clock_gate (
+      .clk_in      (clk),
+      .enable      (push & out_valid),
+      .test_enable (scan_en),
+      .clk_out     (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
       tail_data_q <= push_data;
+    end
+  end else begin : g_tail
+    always_ff @(posedge clk) begin
+      if (push & out_valid & ~(pop & ~tail_valid_q)) begin
+        tail_data_q <= push_data;
+      end
     end
   end
 

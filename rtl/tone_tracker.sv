@@ -7,6 +7,7 @@
 module tone_tracker (
   input  logic               core_clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // tone in, one chain
   input  logic               in_valid,
@@ -128,11 +129,19 @@ module tone_tracker (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (start_now) begin
-      start_k     <= in_k;
-      start_angle <= in_angle;
-    end
+  // Start tone and angle, clocked only on the start edge
+  logic start_clk;
+
+  clock_gate u_clock_gate (
+    .clk_in      (core_clk),
+    .enable      (start_now),
+    .test_enable (scan_en),
+    .clk_out     (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_k     <= in_k;
+    start_angle <= in_angle;
   end
 
   assign started = started_q;

@@ -163,6 +163,7 @@ module uhuru_sync #(
     .core_clk                  (core_clk),
     .rst_n                     (core_rst_n),
     .port_rst_n                (rst_n),
+    .scan_en                   (scan_en),
     .s_axis_tdata              (s_axis_tdata),
     .s_axis_tuser              (s_axis_tuser),
     .s_axis_tlast              (s_axis_tlast),
@@ -290,6 +291,7 @@ module uhuru_sync #(
   tone_tracker u_track [3:0] (
     .core_clk    (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_valid    (seed_valid),
     .in_first    (seed_first),
     .in_last     (seed_last),
@@ -413,6 +415,7 @@ module uhuru_sync #(
   session_state u_sessions (
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .rd_session    (session_rd),
     .rd_valid      (session_valid),
     .rd_slope      (session_slope),
@@ -431,6 +434,7 @@ module uhuru_sync #(
   event_counters u_counters (
     .core_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fit_event        (fit_event),
     .degenerate_event (degenerate_event),
     .overlength_event (overlength_event),
@@ -545,6 +549,7 @@ module uhuru_sync #(
     .core_clk       (core_clk),
     .rst_n          (core_rst_n),
     .port_rst_n     (rst_n),
+    .scan_en        (scan_en),
     .tone_valid     (corrected_valid[0]),
     .tone_data      (corrected_data),
     .tone_session   (corrected_tag[3:0]),

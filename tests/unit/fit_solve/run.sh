@@ -30,7 +30,7 @@ grep -q "vectors passed" "$BUILD/fit_solve.log"
 # session_state
 verilator --binary --timing -j "$THREADS" -Wno-fatal \
   --top-module session_state_tb --Mdir "$BUILD/obj_session_state" -o session_state_tb \
-  "$HERE/session_state_tb.sv" "$ROOT/rtl/session_state.sv" \
+  "$HERE/session_state_tb.sv" "$HERE/clock_gate.sv" "$ROOT/rtl/session_state.sv" \
   > "$BUILD/build_session_state.log" 2>&1 || { cat "$BUILD/build_session_state.log"; exit 1; }
 "$BUILD/obj_session_state/session_state_tb" | tee "$BUILD/session_state.log"
 grep -q "directed checks passed" "$BUILD/session_state.log"

@@ -29,6 +29,7 @@ module session_state_tb;
   session_state u_dut (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .rd_session    (rd_session),
     .rd_valid      (rd_valid),
     .rd_slope      (rd_slope),

@@ -21,6 +21,8 @@ python3 "$here/gen_vectors.py" "$build" "${gen_flags[@]}"
 # Build
 verilator --binary --timing -j 4 --timescale 1ns/1ps --x-assign unique --x-initial unique --assert \
   --top-module ${unit}_tb -Mdir "$build/obj" \
+  "$repo/tests/unit/icg_model.sv" \
+  "$repo/rtl/clock_gate.sv" \
   "$repo/rtl/track_seed.sv" \
   "$repo/rtl/$unit.sv" \
   "$here/${unit}_tb.sv" > "$build/verilator.log"

@@ -76,6 +76,7 @@ module tone_tracker_tb;
     tone_tracker u_tracker (
       .core_clk    (core_clk),
       .rst_n       (rst_n),
+      .scan_en     (1'b0),
       .in_valid    (seed_valid),
       .in_first    (seed_first),
       .in_last     (seed_last),
