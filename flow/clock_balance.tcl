@@ -14,11 +14,12 @@ namespace eval clock_balance {
     variable max_stages    40
     variable chain_x       0
     variable chain_y       0
-    # After detailed routing, axi_clk arrived 56.3 ps after core_clk at SS
-    # with a chain balanced here on estimates (runs/eco.rst): core_clk's
-    # long M5 wires are slower on the estimate than routed, the chain's
-    # buffers are not. The chain is cut short by that much.
-    variable routed_offset 56.3
+    # On the signed-off 1.2 block at SS, the fitted wire RC put core_clk's
+    # mean insertion 25.5 ps and axi_clk's 6.8 ps below sign-off's, since
+    # core_clk's tree is mostly wire and the chain mostly cells
+    # (runs/recovery.rst). The chain is made 18.7 ps longer on the estimate
+    # to meet core_clk when routed.
+    variable routed_offset -18.7
 }
 
 proc clock_balance::mean_arrival {clock} {

@@ -27,8 +27,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER       = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# Carry chains are left to ABC's speed mapping, once, after coarse
-# synthesis: no FAx1/HAxp5 adder map and no ABC pass inside 'synth'.
+# Carry chains are left to ABC, once, after coarse synthesis: no FAx1/HAxp5
+# adder map and no ABC pass inside 'synth'. ABC_AREA = 0 keeps the speed
+# script for every unit not listed in UHURU_AREA_MODULES.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
@@ -38,6 +39,17 @@ export ABC_AREA       = 0
 # (-318 ps at placement); unit by unit the same RTL mapped with +148 to +196 ps.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Mapping per unit (flow/synth.tcl). Module types listed in
+# UHURU_AREA_MODULES take ABC's area script, and those in
+# UHURU_BOOTH_MODULES get Booth multipliers. Both lists are empty, which
+# gives the stock netlist. The area script made every unit with slack
+# larger (session_state +12%, csr +18%, event_counters +48%). Booth cut
+# corr_lane by 8.6% but lost up to 88 ps on its product stage at
+# placement, and grew fit_acc, fit_solve and phasor_gen by 1.5 to 15%.
+export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
+export UHURU_AREA_MODULES  ?=
+export UHURU_BOOTH_MODULES ?=
 
 # The largest inferred memories are constant tables (sine/cosine and
 # reciprocal seeds, up to 256 x 24 bits) that map to logic, not to flops.
@@ -79,6 +91,9 @@ export POST_PDN_TCL        = $(FLOW_DIR)/m7_reserve.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Wire RC of every stage's estimates, fitted to sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -104,8 +119,7 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 export SLEW_MARGIN            = 20
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-# The tree is routed on M5 to M7, as cts_pre.tcl estimates it
+# The tree is routed on M5 to M7, as flow/layer_rc.tcl estimates it
 export MIN_CLK_ROUTING_LAYER  = M5
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          views, view_sdc, readback_flat, views_check, eco_synth, eco, port_hold, ready_paths,
+#          cts_trial, views, view_sdc, readback_flat, views_check, eco_synth, eco, port_hold,
+#          ready_paths,
 #          hold_trace,
 #          all (synth to check),
 #          or any ORFS make target (clean_place, do-3_3_place_gp, ...).
@@ -105,6 +106,11 @@ case $stage in
         # UHURU_ODB and UHURU_OUT name the database and the report; CORNERS=slow or fast
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$project_dir/scripts/clock_report.tcl" uhuru_clocks "$@"
+        ;;
+    cts_trial)
+        # A tree on UHURU_ODB with UHURU_CTS_ARGS, reported before repair
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        run_tcl "$project_dir/scripts/cts_trial.tcl" uhuru_cts_trial "$@"
         ;;
     skew)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc

@@ -71,15 +71,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set axi_outside  [at_mean_arrival axi_clk]
 
-# Flow mode only: every input's minimum delay is 40 ps below the budget's 0.
-# The flow's wire model (the platform's layer RC) puts up to 2.2 times the
-# extracted capacitance on long nets along the die edge, so global-route
-# estimates overstated input paths' hold slack by up to 49.5 ps at SS
-# (scan_in[4], 115 um of M2; runs/hold_ports.rst), while the median port
-# path agreed within 1 ps. Sign-off modes keep the budget's 0.
+# Flow mode only: every input's minimum delay is 18 ps below the budget's 0.
+# With the fitted wire RC (flow/layer_rc.tcl), the flow's estimates of the
+# signed-off 1.2 block overstated an input path's hold slack by up to 15.4 ps
+# after the tree and 17.7 ps after global route, worst over both modes at SS
+# and FF (runs/recovery/hold_margin_summary.txt). Sign-off modes keep the
+# budget's 0.
 set in_min 0
 if {$mode eq "flow"} {
-    set in_min -40
+    set in_min -18
 }
 
 # CSI in, 400 ps outside

@@ -2,7 +2,7 @@
 # clock_report.tcl : clock insertion, skew and gated flops by gate
 # ============================================================================
 # Usage: UHURU_ODB=X.odb UHURU_SDC=flow/uhuru_sync.sdc UHURU_OUT=X.rpt \
-#        [UHURU_SPEF=X.spef] flow/run.sh clocks CORNERS=slow|fast
+#        [UHURU_SPEF=X.spef | UHURU_CLOCK_RC="R C"] flow/run.sh clocks CORNERS=slow|fast
 #
 # Walks each clock from its port through buffers and inverters to the
 # sinks, and through each clock gate (ICG) to the gate's own sinks. Sinks are
@@ -22,6 +22,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(UHURU_SPEF)] && $::env(UHURU_SPEF) ne ""} {
     read_spef $::env(UHURU_SPEF)
     set parasitics "SPEF [file tail $::env(UHURU_SPEF)]"
+} elseif {[info exists ::env(UHURU_CLOCK_RC)] && $::env(UHURU_CLOCK_RC) ne ""} {
+    # Clock wires at a given resistance (kohm/um) and capacitance (fF/um)
+    lassign $::env(UHURU_CLOCK_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+    estimate_parasitics -placement
+    set parasitics "placement estimate, clock RC $resistance kohm/um $capacitance fF/um"
 } else {
     # Clock wires as the tree was built (flow/cts_pre.tcl)
     set_wire_rc -clock -layer M5

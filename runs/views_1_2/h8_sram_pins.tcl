@@ -1,17 +1,22 @@
-# h8_sram_pins.tcl : count clock pins without a rising arrival under the 1.1 shift SDC, SRAMs apart
-# Usage: sta -exit h8_sram_pins.tcl  (sdc_A.sdc: the 1.1 shift SDC; netlist and SPEF of the 1.2 views)
-# Scratch script of runs/views_1_2.rst section 2, kept as run.
-set L /opt/orfs/flow/platforms/asap7/lib/NLDM
+# ============================================================================
+# h8_sram_pins.tcl : clock pins without a rising arrival, SRAMs apart
+# ============================================================================
+# Usage, from the repository root:
+#   UHURU_VIEWS=build/views sta -exit runs/views_1_2/h8_sram_pins.tcl
+# UHURU_VIEWS holds the 1.2 views (netlist and SPEF); the SDC is the 1.1
+# shift SDC committed in runs/eco1/views.
+set views [expr {[info exists ::env(UHURU_VIEWS)] ? $::env(UHURU_VIEWS) : "build/views"}]
+set L $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach g {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [lindex [glob $L/asap7sc7p5t_${g}_${vt}_SS_nldm_2*.lib*] 0]
   }
 }
 read_liberty $L/fakeram_256x64.lib
-read_verilog /work/rel12/build/views/uhuru_sync.v
+read_verilog $views/uhuru_sync.v
 link_design uhuru_sync
-read_spef /work/rel12/build/views/uhuru_sync.spef
-read_sdc sdc_A.sdc
+read_spef $views/uhuru_sync.spef
+read_sdc runs/eco1/views/uhuru_sync_shift.sdc
 set_propagated_clock [all_clocks]
 set none 0; set n 0; set macro_none {}; set macros 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
