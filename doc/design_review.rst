@@ -285,6 +285,45 @@ is about three times the 50,000-cell estimate (README).
        (``runs/eco1.rst``)
      - passed
 
+   * - R2-1
+     - A registered gate enable closes one edge after a reset or a session clear: with
+       ``rst_n`` low at edges S to R-1 a gated bank is clocked at S+1 to R, and at edge R the
+       session entries load the solver's unreset write bus
+     - high
+     - Every 2.0 gate's enable is its bank's write condition from flops, never a registered
+       copy; a reset bank takes ``core_rst_n`` into both its reset term and, ORed in, its
+       gate's enable; self-clearing bits stay on muxes; at least 16 flops a gate
+       (``doc/specification.rst`` section 7)
+     - Locked bench ``reset``, ``reset_regs`` and ``clear`` on the 2.0 RTL (signoff
+       ``bench``); unit bench ``tests/unit/gated_banks`` checks each gated bank cycle by
+       cycle and fails on registered-enable mutants of ``session_state`` and
+       ``event_counters``, which the locked bench does not catch for the session lines;
+       netlists: gatesim and ``scripts/reset_x.sh`` on the first 2.0 route
+     - passed on RTL; netlists open
+   * - R2-2
+     - Dropping the 40 ps input hold margin is not shown safe by an RC fit: the fit removes
+       the mean wire error, not the scatter per endpoint
+     - medium
+     - The flow-mode input hold margin is sized per endpoint on the 1.2 database with the
+       fitted RC against sign-off's slack, both modes, SS and FF, worst kept: 15.4 ps after
+       the tree, 17.7 ps after global route, so 18 ps (``flow/uhuru_sync.sdc``)
+     - ``scripts/hold_margin.tcl`` and ``scripts/hold_margin.py`` on the 1.2 build
+       (``runs/recovery/hold_margin_summary.txt``); sign-off hold at SS and FF on the first
+       2.0 route
+     - comparison done; route open
+   * - H-10
+     - Generated files and committed scripts name absolute paths of the build machine: the
+       hand-off SDC headers name the databases by absolute path, and
+       ``runs/views_1_2/h8_sram_pins.tcl`` reads from another machine's folder
+     - low
+     - ``scripts/view_sdc.py`` writes paths relative to the repository root and stops on a
+       path outside the repository and its build folder; the h8 script reads its views from
+       ``UHURU_VIEWS`` (default ``build/views``) and the committed 1.1 shift SDC
+     - h8 script run from the checkout on the 1.2 release build's views: 6,603 clock pins
+       without a rising arrival, as recorded; ``repository_path`` seen to stop on
+       ``/work/rel/build/x``
+     - passed
+
 2. Notes carried into the design
 ================================
 

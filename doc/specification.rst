@@ -303,10 +303,12 @@ Both come from one source with aligned rising edges and are timed together, so t
 settings, the counters and the session read-back cross between them as ordinary paths within
 one 1 ns cycle. The ``axi_clk`` tree is balanced to ``core_clk``'s insertion delay: after the tree is built, a
 chain of ``BUFx4_ASAP7_75t_L`` is put at the ``axi_clk`` root until its mean insertion is
-within half a stage of a target at SS (``flow/clock_balance.tcl``). The routed ``core_clk``
-tree comes out faster than the placement estimate, and the chain's buffers do not, so the
-target is ``core_clk``'s estimated mean less the 56.3 ps that the first routed pass showed
-(``runs/eco.rst``). The two mean insertions
+within half a stage of a target at SS (``flow/clock_balance.tcl``). The flow estimates wires
+with a per-layer RC fitted to sign-off's extraction (``flow/layer_rc.tcl``). On the signed-off
+1.2 block that estimate put ``core_clk``'s mean insertion 25.5 ps and ``axi_clk``'s 6.8 ps below
+sign-off's at SS, because ``core_clk``'s tree is mostly wire and the chain mostly cells, so the
+target is ``core_clk``'s estimated mean plus 18.7 ps (``runs/recovery.rst``). The two mean
+insertions
 must then lie within 25 ps of each other at SS and at FF (``scripts/clock_report.tcl``). The reset
 ``rst_n`` is synchronous, registered once in each domain, and clears control state only.
 
@@ -367,16 +369,76 @@ Power-up from a random flop state            not in the bench; signoff ``gatesim
   with the model's.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with the
-test enable on ``scan_en``: one for each buffer set, each angle lane, each correction lane,
-each fit accumulator and the solver. Every flop is replaced by a scan flop after synthesis, and
-eight chains balanced within one flop are stitched by location after global placement, with a
-lockup latch where a chain passes from one clock's tree to the other's. SRAM ``ce_in`` is held
-low while ``scan_en`` is high.
+test enable on ``scan_en``, so scan shift opens every gate. Every flop is replaced by a scan
+flop after synthesis, and eight chains balanced within one flop are stitched by location after
+global placement, the flops of one gate in one run, with a lockup latch where a chain passes
+from one clock's tree to the other's. SRAM ``ce_in`` is held low while ``scan_en`` is high.
+
+The 42 gates are listed in the table below. The first 15 gate whole units while they work. The
+other 27 gate banks that are written seldom, so that the bank carries no hold mux and its clock
+pins are still between writes. The load share is the share of ``core_clk`` cycles on which the
+gate is open in the steady part of the bench's ``workload`` run.
+
+=======================================  =====  =======  =====================================  ==========
+Gate (below ``uhuru_sync``)              Gates  Flops    Enable                                 Load share
+=======================================  =====  =======  =====================================  ==========
+``u_buf/g_set_clock[s]``                 2      SRAMs,   ``ram_write_q[s] | read_fire[s]``      --
+                                                4 each
+``g_angle[c].u_angle``                   4      512-622  a tone in the lane's pipeline          --
+``g_corr[c].u_corr``                     4      258-278  ``advance &`` a tone in the pipeline   --
+``u_acc[c]``                             4      652      tones or post-products in flight       --
+``u_solve``                              1      777      ``start | busy``                       5.3%
+``u_sessions/g_entry[i]``                16     57 each  ``wr_en & ~clear & wr_session == i``   0.18% (one
+                                                                                                entry)
+``u_csi_in``                             1      72       ``beat_valid & beat_first``            0.18%
+``u_buf/g_set_state[s]``                 2      52 each  ``fit_done & analysis_set_q == s``     0.07%,
+                                                                                                0.11%
+``u_counters`` (three counters)          3      32 each  ``~rst_n |`` the counter's event       0.18%, 0, 0
+``u_out/u_record_fifo/g_tail_gate``      1      64       ``push & out_valid``                   0
+``u_track[c]`` (start tone and angle)    4      25 each  ``start_now``                          0.18%
+=======================================  =====  =======  =====================================  ==========
+
+A gate is clocked ahead of its flops by its branch's delay, so its enable is timed to the gate.
+Each enable is the bank's write condition formed from flop outputs in the cycle of the write,
+never a registered copy of it, which would close the gate one edge late. A gated bank that is
+reset takes its reset from one registered signal (``core_rst_n``, the output of
+``u_core_reset``) that drives both the bank's reset term and, ORed in with no enable flop
+between, the gate's enable, so the gate is open on exactly the edges on which D holds the
+reset value (design review R2-1). The session lines are not reset, and the session clear
+blocks a line's write through ``~clear`` in the enable. The session valid bits, which the reset
+and the clear act on, stay on ``core_clk`` with their muxes. A self-clearing bit is never
+gated, and no gate serves fewer than 16 flops. The record FIFO's tail loads on every push
+behind a valid head, one more load than 1.2's condition in the case where the only entry leaves
+in the same cycle. The word loaded then is never read, because the tail is empty, so no port
+changes.
+
+The banks examined and left on muxes are ``fit_solve``'s result and step banks (already behind
+the solver's gate), the session valid bits (no common load edge), the buffer sets'
+``session_q`` and ``last_k_q`` (under 16 flops), the FIFO heads and the tone FIFO's tail (their
+loads depend on a ready port), ``track_seed``'s seed line (its enable is a deep fade compare),
+and the register file's settings (1 to 6 flops a field, loaded from AXI4-Lite in the same
+cycle). ``runs/recovery.rst`` gives their figures.
+
+``fit_solve`` keeps two copies of its shift index, ``shift_chain`` and ``shift_chain_nc``, each
+written by a block of its own with a ``keep`` attribute so that synthesis does not merge them.
+The first drives the D mantissa, both zero counts and the reciprocal select, and the second the
+Nc mantissa select. In 1.2 one flop drove all 153 selects through a buffer tree and started the
+worst setup path.
 
 The tree uses ``BUFx12``, ``BUFx8`` and ``BUFx4`` (LVT) and is routed on M5 to M7. Each clock
-gate drives a branch of its own. The SRAMs are clocked through the buffer sets' gates, so they
-sit on gated branches and are not moved to the register tree. Their arrival is checked against
-the register mean after the tree instead (``scripts/clock_report.tcl``).
+gate drives a branch of its own. After the tree is built, each gate whose registers arrive on
+average more than half a stage before the ungated registers' mean gets ``BUFx4_ASAP7_75t_L``
+stages in front of its clock pin until it is within half a stage (``flow/branch_balance.tcl``,
+about 26 ps a stage at SS). Late branches are left as they are. The SRAMs are clocked through
+the buffer sets' gates, so they sit on gated branches and are not moved to the register tree.
+Their arrival is checked against the register mean after the tree instead
+(``scripts/clock_report.tcl``).
+
+Hold is repaired after the tree with the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the
+platform's ``*xp*`` rule otherwise bars. They are freed for hold repair alone, so that no setup
+or slew repair picks a weak cell. Input ports keep a flow-mode hold margin of 18 ps, the worst
+over-estimate of an input path's hold slack by the fitted RC on the 1.2 block, in both modes at
+SS and FF (design review R2-2, ``runs/recovery.rst``).
 
 After global route and the flow's repair, a register whose D pin still has less than 5 ps of
 setup slack at SS gets up to three ``BUFx2_ASAP7_75t_L`` stages of its own in front of its

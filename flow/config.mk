@@ -28,8 +28,7 @@ export CORNER       = WC
 export ASAP7_USE_VT = LVT SLVT
 
 # Carry chains are left to ABC, once, after coarse synthesis: no FAx1/HAxp5
-# adder map and no ABC pass inside 'synth'. ABC_AREA = 0 keeps the speed
-# script for every unit not listed in UHURU_AREA_MODULES.
+# adder map and no ABC pass inside 'synth'.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
@@ -40,16 +39,11 @@ export ABC_AREA       = 0
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Mapping per unit (flow/synth.tcl). Module types listed in
-# UHURU_AREA_MODULES take ABC's area script, and those in
-# UHURU_BOOTH_MODULES get Booth multipliers. Both lists are empty, which
-# gives the stock netlist. The area script made every unit with slack
-# larger (session_state +12%, csr +18%, event_counters +48%). Booth cut
-# corr_lane by 8.6% but lost up to 88 ps on its product stage at
-# placement, and grew fit_acc, fit_solve and phasor_gen by 1.5 to 15%.
-export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
-export UHURU_AREA_MODULES  ?=
-export UHURU_BOOTH_MODULES ?=
+# Project synthesis script: the stock steps with flow/abc_map.script as
+# ABC's script for every unit. ABC's area script and Booth multipliers were
+# tried per unit and not taken (runs/recovery.rst).
+export SYNTH_SCRIPT     = $(FLOW_DIR)/synth.tcl
+export UHURU_ABC_SCRIPT = $(FLOW_DIR)/abc_map.script
 
 # The largest inferred memories are constant tables (sine/cosine and
 # reciprocal seeds, up to 256 x 24 bits) that map to logic, not to flops.

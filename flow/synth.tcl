@@ -1,18 +1,8 @@
 # ============================================================================
-# synth.tcl : hierarchical synthesis with a mapping script per unit
+# synth.tcl : hierarchical synthesis with the project's ABC script
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
-
-# Module selection from a list of module types. Hierarchical synthesis
-# names every instance's module TYPE$uhuru_sync.PATH, so both forms match.
-proc type_selection {variable} {
-    set patterns {}
-    foreach type [env_var_or_empty $variable] {
-        lappend patterns $type "$type\$*"
-    }
-    return $patterns
-}
 
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
@@ -21,14 +11,6 @@ hierarchy -check -top $::env(DESIGN_NAME)
 synth -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-
-# Booth multipliers
-# The first coarse pass has turned each product into a single-term $macc,
-# which booth takes as it takes a $mul.
-set booth_units [type_selection UHURU_BOOTH_MODULES]
-if {[llength $booth_units] > 0} {
-    booth {*}$booth_units
-}
 
 # Fine synthesis
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
@@ -55,19 +37,13 @@ dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$lib_dont_use_args
 opt
 setundef -zero
 
-# Gate mapping, per unit
-# ABC maps each kept module on its own. Units listed in UHURU_AREA_MODULES
-# take the area script and every other unit the speed script, both at the
-# same delay target.
-set area_units [type_selection UHURU_AREA_MODULES]
-if {[llength $area_units] > 0} {
-    set area_args [lreplace $abc_args 1 1 $::env(SCRIPTS_DIR)/abc_area.script]
-    select -set area_units {*}$area_units
-    log_cmd abc {*}$area_args @area_units
-    log_cmd abc {*}$abc_args @area_units %n
-} else {
-    log_cmd abc {*}$abc_args
-}
+# Gate mapping
+# One pass of choice computation and delay mapping with area recovery
+# (flow/abc_map.script) in place of the speed script's five rounds of SOP
+# balancing. Unit by unit it came out 8 to 26% smaller and faster on ABC's
+# own delay (runs/recovery.rst).
+set map_args [lreplace $abc_args 1 1 $::env(UHURU_ABC_SCRIPT)]
+log_cmd abc {*}$map_args
 
 splitnets
 opt_clean -purge

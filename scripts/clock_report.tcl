@@ -29,7 +29,7 @@ if {[info exists ::env(UHURU_SPEF)] && $::env(UHURU_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimate, clock RC $resistance kohm/um $capacitance fF/um"
 } else {
-    # Clock wires as the tree was built (flow/cts_pre.tcl)
+    # Clock wires at the platform estimate of M5
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "placement estimate"

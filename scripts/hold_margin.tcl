@@ -89,7 +89,7 @@ set_wire_rc -signal \
 puts [format "fit: set_wire_rc -signal -h_resistance %.5f -h_capacitance %.4f -v_resistance %.5f -v_capacitance %.4f" \
           [expr {$h_res / $h_length}] [expr {$h_cap / $h_length}] [expr {$v_res / $v_length}] [expr {$v_cap / $v_length}]]
 
-# The tree is routed on M5 to M7 and estimated with M5 (flow/cts_pre.tcl)
+# The tree is routed on M5 to M7 and estimated with M5 (flow/layer_rc.tcl)
 lassign $fitted(M5) clock_res clock_cap
 set_wire_rc -clock -resistance $clock_res -capacitance $clock_cap
 puts [format "fit: set_wire_rc -clock -resistance %.5f -capacitance %.4f" $clock_res $clock_cap]

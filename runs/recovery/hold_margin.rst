@@ -40,7 +40,7 @@ The fitted RC was applied with these commands (resistance in kohm/um, capacitanc
 
 The placement estimate takes one RC per direction, so the signal values are the fit averaged
 over each direction's routed length (M2, M4, M6 horizontal and M3, M5 vertical). The clock
-uses M5, as ``flow/cts_pre.tcl`` does. M1 and M7 carry too little routing for the fit and keep
+uses M5, as ``flow/layer_rc.tcl`` does. M1 and M7 carry too little routing for the fit and keep
 the platform's values, and the fit's via capacitance (0.0047 fF a via) has no place in
 ``set_layer_rc``.
 
