@@ -35,3 +35,18 @@ The check exited with a non-zero status. Its first lines were:
 The same script passed all its items on the placed database of that run
 (``runs/first_placement.rst``). A misplaced supply strap on a reserved M7 track was
 also seen to fail it (``runs/m7_reserved_grid.rst``).
+
+3. Frozen outline, release 2.0
+------------------------------
+
+From 2.0 on, utilisation is reported and not bounded, and the frozen outline of
+``flow/die_area.mk`` is the check. A copy of the script was run from a scratch folder on
+the placed database of the first 2.0 pass, once beside a ``flow/die_area.mk`` whose die is one
+0.192 um track wider and once with no ``flow/die_area.mk``. Both runs failed (exit 2,
+``check_floorplan: 1 failed``)::
+
+    FAIL  die 0.000 0.000 274.752 172.800 equals the frozen outline (0.000 0.000 274.944 172.800)
+    FAIL  die 0.000 0.000 274.752 172.800: no frozen outline in .../flow/die_area.mk
+
+The committed script on the same database passes (``check_floorplan: 0 failed``, utilisation
+48.1%).

@@ -4,7 +4,7 @@
 # Usage: flow/run.sh check   (openroad, ORFS environment; reads
 # $RESULTS_DIR/3_place.odb, or the database named by UHURU_ODB)
 #
-# Fails (exit 1) on any miss: utilisation, region density, SRAM pairs and
+# Fails (exit 1) on any miss: frozen outline, region density, SRAM pairs and
 # orientation, keep-outs, pin sides and order, routing layers and the M7
 # reservation, scan chains, clock gates and the Vt mix.
 
@@ -56,20 +56,25 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
+# The outline is frozen, so utilisation follows the cell area and is
+# reported, not bounded: release 2.0 recovers area inside the 1.2 outline.
 set utilisation [expr {100.0 * $used / $core_area}]
-verdict [expr {abs($utilisation - 52.0) <= 4.0}] \
-    [format "utilisation %.1f%% (target 52%%, +-4 after placement)" $utilisation]
+puts [format "INFO  utilisation %.1f%% (cells, taps and macros over the core)" $utilisation]
 
-# Frozen outline, once flow/die_area.mk is committed
+# Frozen outline of flow/die_area.mk
 set frozen_file [file join [file dirname [file dirname [file normalize [info script]]]] flow die_area.mk]
+set frozen_die ""
 if {[file exists $frozen_file]} {
     set frozen [open $frozen_file]
-    set frozen_die ""
     foreach line [split [read $frozen] "\n"] {
         regexp {^export DIE_AREA\s*=\s*(.*)$} $line -> frozen_die
     }
     close $frozen
-    set die_now [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+}
+set die_now [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+if {[llength $frozen_die] != 4} {
+    verdict 0 "die $die_now: no frozen outline in $frozen_file"
+} else {
     set die_frozen [format "%.3f %.3f %.3f %.3f" {*}$frozen_die]
     verdict [expr {$die_now eq $die_frozen}] "die $die_now equals the frozen outline ($die_frozen)"
 }
