@@ -260,7 +260,7 @@ is about three times the 50,000-cell estimate (README).
      - medium
      - Cause traced: with SE at 1 the condition ``ENA + !ENA*SE`` of the kit's ``ICGx*`` fall
        arc is true, and OpenSTA then disables the unconditioned rise arc. The shift SDC sets
-       ``set_logic_dc`` on the 15 gates' SE pins; the shift models are written with it
+       ``set_logic_dc`` on every gate's SE pins (15 in 1.2, 42 in 2.0); the shift models are written with it
      - Shift read-backs count 0 of 10,380 registers without a rising arrival at SS and FF;
        ``flow/view_sdc.tcl`` and ``flow/views.tcl`` stop on any
      - passed
@@ -278,8 +278,8 @@ is about three times the 50,000-cell estimate (README).
      - A register reset test reads ``SESSION_HI`` after reset and gets an undefined value (X in
        a four-state run): ``snapshot_intercept_q`` has no reset
      - medium
-     - ECO 1: synchronous reset on the 30 snapshot flops (``eco/eco1/rtl.patch``), made on the
-       routed 1.0 database (``make eco1``)
+     - ECO 1: synchronous reset on the 30 snapshot flops, made on the routed 1.0 database
+       for releases 1.1 and 1.2, and part of the RTL (``rtl/csr.sv``) from 2.0 on
      - Bench ``reset_regs`` fails on 1.0 and passes on ECO 1; ``scripts/reset_x.sh`` fails on
        the 1.0 netlists and passes on the ECO netlists; ECO 1 sign-off PASS
        (``runs/eco1.rst``)

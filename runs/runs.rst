@@ -40,6 +40,12 @@ ECO 1 global route   360fd3d  eco grt    --            --        --        --   
 ECO 1 routed         360fd3d  eco route  +16.4         0         +8.8 FF   --      0 (48,183)        18,716     ``eco1.rst``
 views 1.2 (dev)      b00771b  views      --            --        --        --      --                --         ``views_1_2.rst``
 release run 1.2      b0f2178  eco route  +16.4         0         +8.8 FF   --      0 (48,183)        18,716     ``views_1_2.rst``
+2.0 A placement      f9af1c9  placement  -83.8         -1,208    --        --      --                17,649     ``recovery.rst``
+2.0 A clock tree     f9af1c9  cts        -11.2 (flow)  -25.5     +15 flow  --      --                --         ``recovery.rst``
+2.0 A global route   f9af1c9  grt        -24.9 (flow)  -86.2     +15 flow  0       --                --         ``recovery.rst``
+2.0 B placement      1d97305  placement  +7.5          0         --        --      --                16,116     ``recovery.rst``
+2.0 B clock tree     1d97305  cts        +14.5 (flow)  0         +15 flow  --      --                --         ``recovery.rst``
+2.0 B global route   1d97305  grt        +10.4 (flow)  0         +15 flow  0       --                --         ``recovery.rst``
 ===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC
