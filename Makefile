@@ -71,8 +71,9 @@ check:
 # Full flow and sign-off (hours; outside CI)
 # ----------------------------------------------------------------------------
 # Synthesis through placement at 8 threads, the tree through GDS at 12, with
-# useful skew on the registers that miss setup after global route: the
-# routed database (variant base).
+# useful skew on the registers that miss setup after global route, then the
+# timing ECO stage (VT swaps on the routed database, final report and GDS
+# again): the routed database (variant base).
 flow:
 	$(FLOW) all
 
@@ -80,6 +81,7 @@ route: flow
 	NUM_CORES=12 $(FLOW) grt
 	NUM_CORES=12 $(FLOW) skew
 	NUM_CORES=12 $(FLOW) finish
+	NUM_CORES=8 $(FLOW) eco_timing
 
 # ----------------------------------------------------------------------------
 # Functional ECO stage on the routed database (make eco ECO=eco/NAME)

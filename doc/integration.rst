@@ -9,7 +9,10 @@ Uhuru-SYNC integration notes
 The SoC holds three copies of ``uhuru_sync``, one per radio. This datasheet gives what the
 top needs to place, supply, clock, time and test each copy. Figures marked with a run come
 from the signed-off fourth routed pass (``runs/fourth_pass.rst``, sign-off run of ``make signoff``
-on a clean checkout of ``7bb46f2``).
+on a clean checkout of ``7bb46f2``) and the 1.2 views. Release 2.0 keeps the outline, pins,
+placement rules, grid, clocks, budgets and views of this datasheet. Its figures will replace
+these from the 2.0 release run; the development run's figures are in the README
+(workload power 73.7 mW, IR drop 1.96%).
 
 1. Block summary
 ================
@@ -211,7 +214,7 @@ as sign-off reads them, and writes each register's early and late clock arrival;
 * ``create_clock`` on ``core_clk`` and ``axi_clk`` (func 1000 and 2000 ps, shift 10,000 ps
   each), with the block's uncertainty (30 ps setup, 8 ps hold).
 * ``set_case_analysis`` on ``scan_en``: 0 in func, 1 in shift; in shift, ``set_logic_dc`` on
-  the SE pins of the 15 clock gates (below).
+  the SE pins of every clock gate (15 in 1.2, 42 in 2.0; below).
 * ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_L`` on every input and 5 fF on every output
   (section 5).
 * The budgets of section 5 as ``set_input_delay`` and ``set_output_delay``, each with

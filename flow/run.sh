@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: flow/run.sh STAGE [MAKE_VARIABLE=VALUE ...]
 #   STAGE: synth, size, floorplan, place, report, check, endpoints, freeze, clocks, skew,
-#          cts_trial, views, view_sdc, readback_flat, views_check, eco_synth, eco, port_hold,
+#          cts_trial, eco_timing, views, view_sdc, readback_flat, views_check, eco_synth, eco, port_hold,
 #          ready_paths,
 #          hold_trace,
 #          all (synth to check),
@@ -111,6 +111,19 @@ case $stage in
         # A tree on UHURU_ODB with UHURU_CTS_ARGS, reported before repair
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         run_tcl "$project_dir/scripts/cts_trial.tcl" uhuru_cts_trial "$@"
+        ;;
+    eco_timing)
+        # VT swaps on the routed database, then the final report and GDS
+        # again. The routed database is kept as 6_1_fill_route.odb, so the
+        # stage always starts from what detailed routing left.
+        export UHURU_SDC=$flow_dir/uhuru_sync.sdc
+        results=$WORK_HOME/results/asap7/uhuru_sync/$FLOW_VARIANT
+        if [ ! -f "$results/6_1_fill_route.odb" ] || [ "$results/5_route.odb" -nt "$results/6_1_fill_route.odb" ]; then
+            cp "$results/6_1_fill.odb" "$results/6_1_fill_route.odb"
+        fi
+        run_tcl "$flow_dir/eco_timing.tcl" 6_uhuru_eco_timing "$@"
+        orfs do-6_report "$@"
+        orfs do-gds "$@"
         ;;
     skew)
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc

@@ -83,11 +83,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
-# The lockup latch between the core_clk and axi_clk trees on scan chain 3
-# (flow/scan_stitch.tcl).
+# The lockup latch between the core_clk and axi_clk trees, on the chain
+# that passes from one tree to the other (chain 3 in 1.2, chain 4 in 2.0;
+# flow/scan_stitch.tcl names it after the chain).
 [[allow]]
 what = "latch"
-names = ["scan_lockup_3"]
+names = ["scan_lockup_*"]
 reason = "scan lockup latch where chain 3 passes from one clock tree to the other"
 
 # Every AXI4-Lite access is answered OKAY (doc/interface.rst, section 1).

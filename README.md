@@ -6,134 +6,114 @@ fits one weighted least-squares phase line across tones and chains, removes the 
 chain's line from all four chains, and emits the corrected CSI and a 64-bit fit record per
 measurement. It is one flat block in ASAP7 at 1.0 GHz with eight `fakeram_256x64` SRAMs.
 
-![Routed layout](runs/route_layout.png)
+![Routed layout of 2.0](runs/route_layout_2_0.png)
 
-The picture is the routed block of release 1.1 (ECO 1, `runs/eco1.rst`), as the flow's final
-report draws it. The eight SRAMs form four facing pairs in the east part, and the standard
-cells fill the rest. `runs/eco1_cells.png` outlines the ECO's 84 cells in `u_csr`'s region.
+The picture is the first routed 2.0 block, as the flow's final report draws it (routing view,
+reduced to 1,200 pixels). The eight SRAMs form four facing pairs in the east part, and the
+standard cells fill the rest at 49.3% utilisation of the unchanged 1.2 outline. The timing
+ECO stage after it swapped 35 cells to their SLVT twins and moved no shape.
 
 ## Status
 
-Release 1.2 (`b0f2178`) is **signed off** and remains the released design. It is rebuilt
-from its own commit (section Releases). `main` now carries release 2.0, a power and area
-recovery of the same block (same function, pins, outline, macro placement and limits, with
-the locked goals of at most 79.0 mW on the workload and at most 17,000 um2 of standard-cell
-area). 2.0 is not signed off yet.
+Release 1.2 (`b0f2178`) is **signed off** and remains the released design. `main` carries
+release 2.0, a power and area recovery of the same block: the same function, ports, pin order,
+outline, macro placement, M7 reservation, SoC grid, modes, port budgets and limits, with less
+power and cell area (`runs/recovery.rst`). 2.0 is **not released yet**: its first route was
+signed off on a development build, and the release run (one uninterrupted `make signoff` of
+the release commit on a clean clone, then `make views` and `--release` on the same build) has
+not been made.
+
+The development run (`runs/recovery.rst` section 4) built the block from commit `1d97305` in
+the project's build (synthesis through detailed route, 0 router violations), and its first
+sign-off failed on setup at SS (-4.1 ps), two slew pins (330 ps against 320 ps) and the scan
+lockup latch's name. The timing ECO stage (`flow/eco_timing.tcl`, now the last step of `make
+route`) swapped 35 LVT cells for their SLVT twins on the routed database, and the allowance
+names `scan_lockup_*`. Sign-off of that database with `--record`: **SIGNOFF PASS** (28 checks
+passed, 6 not applicable), `make measure` pass (`runs/recovery/route1/`).
 
 ECO 1 is part of the RTL from 2.0 on: the `SESSION_HI` snapshot register has its synchronous
-reset in `rtl/csr.sv`, the model writes the `reset_regs` vectors with the others, and the
-bench in `tb/` is release 1.1's bench, with eleven runs. The ECO's patch folder and its
-sign-off configuration are gone from `main`. The functional ECO stage stays for the next ECO
-(section Commands, `make eco`).
+reset in `rtl/csr.sv`, the model writes the `reset_regs` vectors with the others, and `tb/` is
+release 1.1's bench with eleven runs. The ECO's patch folder and its sign-off configuration
+left `main`, and the functional ECO stage stays for the next ECO (section Commands).
 
-The figures below are those of release 1.2.
+The targets of 2.0 are given below beside 1.2's. "dev" is the sign-off of the 2.0
+development run after the timing ECO; a script name means `make measure` on that build. The
+1.2 column is the 1.2 release run (ECO 1 sign-off).
 
-The release run (`runs/views_1_2.rst` section 10) was `make signoff` of `b0f2178` in a clean
-clone with an empty `build/`, alone on the machine, neither pulled nor held: 2026-12-24,
-16:46 to 20:47 UTC, 4 h 0 min 41 s, exit 0, 45.5 GB peak resident.
-- 1.0 flow rebuilt; `make measure` pass; sign-off with `--record`: **SIGNOFF PASS, 28 checks**.
-- ECO 1 rebuilt (synthesis, cone copy, route, report, GDS); `make measure VARIANT=eco1` pass;
-  sign-off with `--record`: **SIGNOFF PASS, 29 checks**.
-- Both `--record` runs left `runs/signoff.csv` unchanged. The rebuilt `6_final.v` of both
-  variants equals the 1.1 release build's byte for byte.
-- `make -o route -o eco1 views` on the same build: 5 min 14 s, `views: pass apart from the
-  listed misses` (below).
-- `signoff run signoff/uhuru_sync_eco1.toml --release` on the same build: **SIGNOFF PASS,
-  30 checks**, `record` 17 of 17, 25 min 51 s (`runs/views_1_2/release/release_verdicts.log`).
-
-The views (`runs/views_1_2.rst`, `doc/integration.rst` sections 4, 5 and 9): one plain SDC
-per mode with the budgets against one named register clock pin per clock, the same at every
-corner; Liberty models of func and shift at SS and FF; a flat read-back in plain OpenSTA that
-passes against sign-off in both modes at both corners; a model read-back that passes on slack
-but misses its agreement with the flat one at the input groups. That miss stands after three
-attempts and is listed under the project's own keys in `signoff/pending`
-(`views:judge_model_func_slow`, `_func_fast`, `_shift_slow`, `_shift_fast`); `make views`
-reports the four as listed misses, and the release goes on with them. `tb/pending` is
-empty. No sign-off check is pending.
-
-Release 1.1 (`7271edb`, `runs/eco1.rst` section 5) stood on a `make signoff` that was moved
-through three later commits while it ran, held three times with SIGSTOP, and whose 1.0
-sign-off was killed for memory by other jobs and passed only when run again alone. Release 1.2
-replaces that record; its databases are the same.
-
-The targets are given against the ECO 1 sign-off of the 1.2 release run in the table below.
-"signoff" means that run; a script name means `make measure VARIANT=eco1` of the same release
-run. Every figure equals the 1.1 release run's.
-
-| Target | Requirement | Measured (1.2 release run) | Run |
-|---|---|---|---|
-| Sustained period, 512-tone measurement | at most 584 cycles | 569 cycles | signoff `bench`, `workload` |
-| Last tone in to first tone out | at most 72 cycles | 67 cycles | signoff `bench`, `workload` |
-| Bench runs, RTL and both netlists | all pass | 11 of 11; gatesim 22 of 22 | signoff `bench`, `gatesim` |
-| `SESSION_HI` after reset | reads 0 | 0 (`reset_regs`; four-state run) | signoff `bench`, `scripts/reset_x.sh` |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | signoff `coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff `mutants` |
-| Setup slack, SS / TT / FF, func | at least 0 | +16.4 / +145.4 / +204.2 ps | signoff `slack` |
-| Setup slack, SS / TT / FF, shift | at least 0 | +4,798.5 / +4,846.6 / +4,868.2 ps | signoff `slack` |
-| Hold slack, SS / TT / FF, both modes | at least 0 | +27.1 / +17.2 / +8.8 ps | signoff `slack` |
-| Static IR drop per rail | at most 3% | 1.91% VSS (13.3 mV), 1.53% VDD | signoff `ir` |
-| Power, workload, TT | (figure) | 83.2 mW (SRAMs 29.4 mW, clock 11.5 mW, leakage 1.4 mW) | signoff `power` |
-| Placed cells | planned 150,000 (requirements: about 50,000) | 149,826 | signoff `placement` |
-| Die area | at most 47,477.2 um2 | 47,477.1 um2 | signoff `goals` |
-| ECO size: cells added / removed / moved, nets rerouted | at most 84 / 67 / 0 / 354 (from the plan) | 84 / 63 / 0 / 350 | signoff `frozen`, `goals` |
-| Frozen: ports, pins, pin order, outline, clock tree, placement, M8, M9 | unchanged | unchanged | signoff `frozen` |
-| Density, any 20 um window | at most 60% | 58.4% | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% | 16.5% | `scripts/check_floorplan.tcl` |
-| Signals on M1 to M7, every third M7 track free | held | 0 shapes on reserved tracks (5,084 M7 wires) | `scripts/check_m7_tracks.py` |
-| Router violations, DRC, LVS | 0, 0, pass | 0, 0 judged (48,183 stock markers), pass | signoff `routing`, `drc`, `lvs` |
-| Scan: 8 chains, flush | held | 1,297 to 1,298 flops; flush passes | signoff `structure`, `scripts/scan_flush.sh` |
-| No unknown control output after reset | held | pass on both netlists | `scripts/reset_x.sh` |
-| `axi_clk` mean insertion against `core_clk` | within 25 ps | -9.4 ps SS, -13.6 ps FF | `scripts/clock_report.tcl` |
-| `core_clk` skew, clock slew, port skew | (figures) | 57.0 ps, 42.6 ps, 32.6 ps | signoff `clocks` |
+| Target | Bound | 1.2 | 2.0 (dev) | Run |
+|---|---|---|---|---|
+| Power on the workload, TT | at most 79.0 mW (locked goal) | 83.2 mW | **73.7 mW** | signoff `power`, `goals` |
+| of it: clock network, registers, combinational, SRAMs, leakage | (figures) | 11.5, 14.8, 27.1, 29.4, 1.4 mW | 8.5, 12.8, 22.9, 29.4, 1.4 mW | signoff `power` |
+| Standard-cell area | at most 17,000 um2 (locked goal) | 18,716 um2 | **16,689 um2** | signoff `goals` |
+| Placed cells, synthesised cells | tracked | 149,826, 146,509 | 125,644, 123,904 | signoff `placement`, `size` |
+| Hold cells | tracked | 5,339 (389 um2) | see `runs/recovery.rst` | `scripts/recovery_breakdown.py` |
+| Setup, func, SS / TT / FF | at least 0 | +16.4 / +145.4 / +204.2 ps | +8.5 / +132.1 / +198.8 ps | signoff `slack` |
+| Setup, shift, SS / TT / FF | at least 0 | +4,798.5 / +4,846.6 / +4,868.2 ps | +4,803.6 / +4,858.6 / +4,885.9 ps | signoff `slack` |
+| Hold, both modes, SS / TT / FF | at least 0 | +27.1 / +17.2 / +8.8 ps | +33.5 / +21.1 / +12.0 ps | signoff `slack` |
+| Static IR drop per rail | at most 3% | 1.91% | 1.96% (13.7 mV) | signoff `ir` |
+| SLVT share | at most 32% | 16.5% | 23.4% | `scripts/check_floorplan.tcl` |
+| Densest 20 um window | at most 60% | 58.4% | 56.8% | `scripts/check_floorplan.tcl` |
+| M7 reserved tracks | 0 shapes | 0 (5,084 M7 wires) | 0 (5,094 M7 wires) | `scripts/check_m7_tracks.py` |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0 judged, pass | 0, 0 judged (48,846 stock markers), pass | signoff `routing`, `drc`, `lvs` |
+| Die, pins, pin order, macro placement | unchanged | 47,477.1 um2 | 47,477.1 um2, unchanged | signoff `goals`, `macros`, `scripts/check_floorplan.tcl` |
+| Measurement period, latency | at most 584, 72 cycles | 569, 67 | 569, 67 | signoff `bench` |
+| Bench on RTL and both netlists, equivalence | pass | pass | 11 runs pass; gatesim 22 of 22; equiv pass | signoff `bench`, `gatesim`, `equiv` |
+| Coverage, lines / branches | 90% / 90% | 99.4 / 98.5% | 99.4 / 98.5% | signoff `coverage` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | signoff `mutants` |
+| Scan: 8 chains, flush; four-state reset | pass | pass | pass | signoff `structure`, `scripts/scan_flush.sh`, `scripts/reset_x.sh` |
+| `axi_clk` mean insertion against `core_clk` | within 25 ps | -9.4 / -13.6 ps | +4.9 / +1.3 ps (SS / FF) | `scripts/clock_report.tcl` |
+| `core_clk` skew, clock slew, port skew | (figures) | 57.0, 42.6, 32.6 ps | 49.8, 43.3, 15.6 ps | signoff `clocks` |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`, rows H-1 to H-4 of the 1.0 hand-off), integration datasheet
-  (`doc/integration.rst`).
-- Bit-exact Python model (`model/`), self-checking bench (`tb/uhuru_sync_tb.sv`, ten runs; the
-  ECO's bench adds `reset_regs`).
-- RTL of every unit at full size (`rtl/`), with `PHASOR_W` = 12 and ECO 1's snapshot reset.
+- Specification (`doc/specification.rst`, with the 42 clock gates, their enables and the reset
+  rule in section 7), interface (`doc/interface.rst`), review table (`doc/design_review.rst`,
+  the 1.0 and 1.2 rows and R2-1, R2-2, H-10), integration datasheet (`doc/integration.rst`,
+  1.2's figures).
+- Bit-exact Python model (`model/`), self-checking bench (`tb/uhuru_sync_tb.sv`, eleven runs),
+  unit benches (`tests/unit/`, among them `gated_banks`, which checks every gated bank cycle by
+  cycle and fails on registered-enable mutants).
+- RTL of every unit at full size (`rtl/`), with `PHASOR_W` = 12, ECO 1's snapshot reset, 27
+  clock gates on seldom-written banks and a duplicated solver shift index.
+- Recovery levers, each with its figures (`runs/recovery.rst`): baseline breakdown of the 1.2
+  build (`scripts/recovery_breakdown.py`); the project's ABC script for every unit
+  (`flow/abc_map.script`, 1,626 um2 less at synthesis than the speed script); clock gating;
+  the fitted wire RC for every stage (`flow/layer_rc.tcl`) with the input hold margin sized per
+  endpoint on the 1.2 database (R2-2, 18 ps, `scripts/hold_margin.tcl`); HB delay cells for hold
+  repair; branch balance of early gated branches (`flow/branch_balance.tcl`); `axi_clk` offset
+  for the fitted estimate. Not taken, with figures: ABC's area script, Booth multipliers,
+  sink-buffer sizing, moving the gates to their sinks.
 - Constraints for both modes (`flow/uhuru_sync.sdc`), and the flow from synthesis to GDS with
   the project's hooks: floorplan, SRAM and pin placement, M7 reservation, power grid to M9, scan
-  swap and stitching by clock gate, clock tree hooks with the `axi_clk` balance, useful skew
-  after global route.
-- Functional ECO stage (`make eco ECO=eco/NAME`): cone planner by simulation signatures
-  (`scripts/eco_cone.py`), cone copy, sweep and locked placement (`flow/eco.tcl`), route with
-  DRT-1231 retries (`flow/eco_route.tcl`). The 1.0 timing ECO stage (then `flow/eco.tcl`,
-  `make eco`) was removed: no pass needed it and its route never finished (`runs/eco.rst`).
-- Hand-off views of 1.2 from the ECO 1 database (`runs/views_1_2.rst`, `doc/integration.rst`
-  sections 4, 5 and 9): SDC files that state the budgets against one reference register pin
-  per clock, the same at every corner (H-5); func and shift models at SS and FF (H-7); flat
-  read-back judged against sign-off, every check judged (H-6); the shift-mode clock-gate cause
-  traced to the kit's `ICGx*` rise arc and OpenSTA's default-arc rule, with `set_logic_dc` on
-  the gates' SE pins in the shift SDC and the shift sessions (H-8); the 1.1 record's two
-  counts (6,595 and 6,603) differ by the eight SRAM clock pins. Built and read back on the
-  1.2 release run's build, with the figures of the development build.
-- Release run alone (H-9): one uninterrupted `make signoff` of the release commit on a clean
-  clone (`runs/views_1_2.rst` section 10).
+  swap and stitching by clock gate, clock tree hooks with the branch and `axi_clk` balance,
+  useful skew after global route, and the timing ECO stage on the routed database.
+- Functional ECO stage (`make eco ECO=eco/NAME`), ready for the next ECO on the 2.0 database.
+- H-10: generated SDC headers name paths relative to the repository, and
+  `runs/views_1_2/h8_sram_pins.tcl` runs from a checkout.
 - The project's own checks, each seen to fail once on a bad input
-  (`runs/check_floorplan_negative.rst`, `runs/gate_checks_negative.rst`,
-  `runs/own_checks_negative.rst`).
+  (`runs/check_floorplan_negative.rst` with the frozen-outline rule of 2.0,
+  `runs/gate_checks_negative.rst`, `runs/own_checks_negative.rst`, `runs/recovery.rst`).
 
 Open:
-- Model read-back: every slack through the models is positive, but at the input groups the
-  model is 25.2 to 58.1 ps more optimistic than the flat read-back, beyond the stated
-  tolerance (16.4 to 29.5 ps). `write_timing_model` leaves the session's derates out of the
-  model (the same arcs with and without them). Three attempts were made; the third (an SDF
-  with the derates folded into its delays) did not annotate. Listed in `signoff/pending`
-  (`runs/views_1_2.rst` sections 5 and 6).
-- The ECO copies whole changed cones: synthesis restructured the snapshot enable, so 84 cells
-  replace 63 rather than 30 gates being added. The ECO does not resize old cells.
-- Clock tree: gated register branches spread over 34 ps of mean insertion, and `core_clk` skew
-  is 57.0 ps (`runs/clocks.rst`). Not changed.
-- The flow keeps a 40 ps input hold margin instead of a calibrated RC model (about 920 hold
-  buffers), and same-gate scan links need about 1,400 hold buffers (`runs/scan_hold.rst`).
+- Release 2.0 itself: the release run of step 6 (a clean clone of the release commit, an
+  empty `build/`, alone on the machine: `make signoff`, `make measure`, `--record`, then `make
+  views` and `signoff run signoff/uhuru_sync.toml --release` on that build). The figures above
+  are the development run's and will be replaced by the release run's; `doc/integration.rst`
+  keeps 1.2's figures until then.
+- Views of 2.0: built on the development build (`runs/recovery.rst` section 5); the model
+  read-back agreement rows stay listed in `signoff/pending` (`views:judge_model_*`), with the
+  cause of 1.2 (`write_timing_model` leaves the session's derates out). No fourth attempt was
+  made.
+- The locked bench does not catch a session-entry gate whose enable is registered (a line
+  written one edge late is read no earlier than the next measurement); `tests/unit/gated_banks`
+  covers it.
+- The timing ECO stage swaps VT only. On the two slew nets (a 129 um net from a `BUFx3` repair
+  buffer) the swap left 317.4 ps in the flow's view against the 320 ps limit; sign-off passed.
 - One SPEF: the kit provides one extraction rule file (`doc/integration.rst` section 9).
-- Mutant 15 (`reserved_q[1]` stuck at 0) survives: two reservations are never outstanding
+- Mutant 16 (`reserved_q[1]` stuck at 0) survives: two reservations are never outstanding
   (`doc/specification.rst` section 5.5).
-- Size: 149,826 placed cells, about three times the requirements' estimate (below).
+- Size: 125,644 placed cells, about 2.5 times the requirements' estimate (below).
 - LEF and Liberty are not committed, so `rebuilt` is N/A.
 
 ## Releases
@@ -145,24 +125,26 @@ Releases are named by commit on `main` (the tag `v1.0` also marks 1.0).
 | 1.0 | `fa933cd` | RTL, flow and scripts of `7bb46f2` | fourth pass: `make signoff` on a clean checkout of `7bb46f2`, SIGNOFF PASS; `--release` PASS (`runs/fourth_pass.rst`) |
 | 1.1 | `7271edb` | 1.0 plus ECO 1 (`eco/eco1/`), on the 1.0 routed database; ECO scripts of `360fd3d` | release run of `runs/eco1.rst`: ECO 1 SIGNOFF PASS, 29 checks; `--release` PASS; views read back |
 | 1.2 | `b0f2178` | the 1.1 design; new views (`flow/views_all.sh` and its scripts) | release run of `runs/views_1_2.rst` section 10: `make signoff` alone on a clean clone, 1.0 SIGNOFF PASS (28), ECO 1 SIGNOFF PASS (29); views: model agreement listed; `--release` PASS (30) |
-| 2.0 | not released | ECO 1 in the RTL; power and area recovery (`runs/recovery.rst`) | none yet |
+| 2.0 | not released | ECO 1 in the RTL; power and area recovery (`runs/recovery.rst`) | development run: SIGNOFF PASS after the timing ECO (`runs/recovery.rst` section 4); release run not made |
 
 A release is rebuilt from a clean clone of its commit with an empty `build/`, by `make
-signoff` and then `make views` (releases 1.1 and 1.2: `make -o route -o eco1 views`),
-alone on the machine. Each commit's README names the commands of that commit.
+signoff` and then `make views` (releases 1.1 and 1.2: `make -o route -o eco1 views`; from 2.0
+on: `make -o route views`), alone on the machine. Each commit's README names the commands of
+that commit.
 
-CI: `.ci/run` on a clean clone of `b296778` (the 1.2 release record) with an empty HOME passed
-in 14 min 7 s; on `7271edb` (1.1) it passed in 14 min 39 s.
+CI: `.ci/run` on a clean clone of `1d97305` with an empty HOME passed in 12 min 57 s; on
+`2c75610` (ECO 1 in the RTL) in 21 min 32 s.
 
 `runs/signoff.csv` holds the recorded figures under each configuration's name: `uhuru_sync`
-(1.0 until 2.0 is recorded) and `uhuru_sync_eco1` (1.1 and 1.2). The `record` check and
+(the 2.0 development run) and `uhuru_sync_eco1` (1.1 and 1.2). The `record` check and
 `--record` read and write only the rows of the running configuration.
 
 ## Size against the estimate
 
-`PHASOR_W` was set to 12, the legal width that comes nearest 50,000 cells. The design is still
-about three times the estimate. The table below gives the synthesised cells of each unit
-(all copies) from the hierarchical synthesis, against the plan.
+`PHASOR_W` is 12, the legal width that comes nearest 50,000 cells. The 2.0 synthesis has
+123,904 cells (15,605 um2), against 146,509 in 1.2, and the routed block 125,644. That is still
+about 2.5 times the estimate, for the reasons below. The table gives the synthesised cells of
+each unit (all copies) of the first synthesis of the full design, against the plan.
 
 | Unit | Copies | Synthesised cells | Plan |
 |---|---|---|---|
@@ -218,7 +200,8 @@ signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosy
   `scripts/check_floorplan.tcl`.
 - `make flow`: synthesis through detailed placement with reports.
 - `make route`: clock tree, global route, useful skew, detailed route, final report and GDS of
-  the routed database (variant `base`, 12 threads).
+  the routed database (variant `base`, 12 threads), then the timing ECO stage (VT swaps on
+  the routed database, final report and GDS again; `flow/eco_timing.tcl`).
 - `make measure`: the project's own checks on the routed block, into `build/measure`. Every
   step runs; the target fails at the end and names each miss in `failed`.
 - `make signoff`: the flow, its measurements and sign-off with `--record`; it fails at the end
