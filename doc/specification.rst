@@ -445,6 +445,13 @@ setup slack at SS gets up to three ``BUFx2_ASAP7_75t_L`` stages of its own in fr
 clock pin, if every path that it launches keeps 10 ps more slack than the delay added (useful
 skew, ``flow/useful_skew.tcl``). Hold into those registers is repaired after.
 
+After detailed routing, the timing ECO stage (``flow/eco_timing.tcl``) reads the routed
+database with the final report's extraction at SS and FF in func mode. Every LVT logic cell on
+a path with less than 10 ps of setup slack, and the driver of every pin within 20 ps of the
+320 ps slew limit at SS (with that driver's own driver), takes its SLVT twin, which has the same
+footprint and pins, so no wire moves. A swap that takes hold below 5 ps at either corner is
+undone. The final report and GDS are then written again.
+
 8. Interface assumptions for timing
 ===================================
 

@@ -2,13 +2,15 @@
 # ============================================================================
 # recovery_breakdown.py : power, area and clock baseline of a release build
 # ============================================================================
-"""Usage: scripts/recovery_breakdown.py BUILD [--reuse] [--no-register-power]
-
-BUILD is the build folder of a release run. Writes runs/recovery/baseline_*.txt.
-The openroad dumps go to build/recovery/ and are kept; --reuse reads them
-again instead of running openroad. --no-register-power leaves out the
-register power session, and the clock pin column then reads "not measured".
+"""BUILD is the build folder of a release run. The defaults read the 1.2 release
+layout (signoff/uhuru_sync_eco1, measure_eco1/clocks_slow.rpt, routed variant
+eco1) and write runs/recovery/baseline_*.txt. Other prefixes write
+runs/recovery/PREFIX_*.txt and keep their openroad dumps in build/recovery/PREFIX/.
+The dumps are kept; --reuse reads them again instead of running openroad.
+--no-register-power leaves out the register power session, and the clock pin
+column then reads "not measured".
 """
+import argparse
 import collections
 import gzip
 import json
@@ -24,7 +26,7 @@ WORK = PROJECT / "build" / "recovery"
 OUT = PROJECT / "runs" / "recovery"
 TCL = PROJECT / "scripts" / "recovery_breakdown.tcl"
 
-# power.macro_mw.fakeram_256x64 of signoff/uhuru_sync.limits.toml at b0f2178.
+# power.macro_mw.fakeram_256x64 of signoff/uhuru_sync.limits.toml, the same in 1.2 and 2.0.
 # Sign-off adds it to each SRAM on top of its Liberty power.
 MACRO_MW = 2.5
 
@@ -41,28 +43,29 @@ def fail(message):
 # Inputs
 # ----------------------------------------------------------------------------
 class Build:
-    def __init__(self, given):
+    def __init__(self, given, signoff, measure, variant):
         self.given = given.rstrip("/")
         self.root = pathlib.Path(given)
         self.results = self.root / "flow/results/asap7/uhuru_sync"
         self.logs = self.root / "flow/logs/asap7/uhuru_sync/base"
-        self.signoff = self.root / "signoff/uhuru_sync_eco1"
-        self.clocks = self.root / "measure_eco1/clocks_slow.rpt"
+        self.signoff = self.root / "signoff" / signoff
+        self.clocks = self.root / measure / "clocks_slow.rpt"
+        self.variant = variant
 
     def show(self, path):
         return f"{self.given}/{pathlib.Path(path).relative_to(self.root)}"
 
 
 def openroad(env, log):
-    command = ["openroad", "-threads", "4", "-no_init", "-exit", str(TCL)]
+    command = ["openroad", "-threads", "2", "-no_init", "-exit", str(TCL)]
     with open(log, "w") as handle:
         done = subprocess.run(command, env=os.environ | env, stdout=handle, stderr=subprocess.STDOUT)
     if done.returncode:
         fail(f"openroad failed; see {log}")
 
 
-def run_dumps(build, reuse, registers):
-    WORK.mkdir(parents=True, exist_ok=True)
+def run_dumps(build, work, reuse, registers):
+    work.mkdir(parents=True, exist_ok=True)
     power = build.signoff / "power"
     libs = re.search(r"set ::so::libs \[list (.*)\]", (power / "power.tcl").read_text())[1]
     libs = [pathlib.Path(path).name for path in re.findall(r'"([^"]+)"', libs)]
@@ -76,12 +79,12 @@ def run_dumps(build, reuse, registers):
     jobs = {"final_netlist": {"RECOVERY_MODE": "netlist", "RECOVERY_ODB": odb}, "final_registers": registers_env}
     for stage in ("3_place", "4_cts", "5_1_grt"):
         jobs[f"hold_base_{stage}"] = {"RECOVERY_MODE": "names", "RECOVERY_ODB": str(build.results / f"base/{stage}.odb")}
-    todo = {name: env | {"RECOVERY_OUT": str(WORK / f"{name}.txt")} for name, env in jobs.items()
-            if not (reuse and (WORK / f"{name}.txt").exists()) and (registers or name != "final_registers")}
-    # Two sessions at a time, to stay within the machine's share of memory
+    todo = {name: env | {"RECOVERY_OUT": str(work / f"{name}.txt")} for name, env in jobs.items()
+            if not (reuse and (work / f"{name}.txt").exists()) and (registers or name != "final_registers")}
+    # Two sessions of two threads at a time, to stay within the machine's share of cores and memory
     with ThreadPoolExecutor(2) as pool:
-        list(pool.map(lambda name: openroad(todo[name], WORK / f"{name}.log"), todo))
-    return {name: WORK / f"{name}.txt" for name in jobs}
+        list(pool.map(lambda name: openroad(todo[name], work / f"{name}.log"), todo))
+    return {name: work / f"{name}.txt" for name in jobs}
 
 
 class Netlist:
@@ -488,14 +491,28 @@ def mw(watts):
 
 
 def main():
-    args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
-    if len(args) != 1:
-        sys.exit(__doc__)
-    build = Build(args[0])
+    parser = argparse.ArgumentParser(prog="scripts/recovery_breakdown.py", description=__doc__,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("build")
+    parser.add_argument("--signoff", default="uhuru_sync_eco1")
+    parser.add_argument("--measure", default="measure_eco1")
+    parser.add_argument("--variant", default="eco1")
+    parser.add_argument("--prefix", default="baseline")
+    parser.add_argument("--reuse", action="store_true")
+    parser.add_argument("--no-register-power", dest="registers", action="store_false")
+    options = parser.parse_args()
+    build = Build(options.build, options.signoff, options.measure, options.variant)
+    prefix = options.prefix
+
+    # The baseline tables keep their original command line, so only options off their defaults are named
     command = f"scripts/recovery_breakdown.py {build.given}"
-    dumps = run_dumps(build, "--reuse" in sys.argv, "--no-register-power" not in sys.argv)
+    for name in ("signoff", "measure", "variant", "prefix"):
+        if getattr(options, name) != parser.get_default(name):
+            command += f" --{name} {getattr(options, name)}"
+    work = WORK if prefix == "baseline" else WORK / prefix
+    dumps = run_dumps(build, work, options.reuse, options.registers)
     net = Netlist(dumps["final_netlist"])
-    if dumps["final_registers"].exists() and "--no-register-power" not in sys.argv:
+    if dumps["final_registers"].exists() and options.registers:
         net.registers = Netlist(dumps["final_registers"], registers_only=True).registers
     power = read_power(build.signoff / "power/instances.tsv")
     report = json.loads((build.signoff / "report.json").read_text())["figures"]
@@ -650,7 +667,7 @@ def main():
               f"report.json macro_power_mw             {report['macro_power_mw']:9.3f} mW  (Liberty SRAM power plus power.macro_mw)",
               f"report.json clock_power_mw             {report['clock_power_mw']:9.3f} mW  (sign-off groups every cell with a clock on an output pin)",
               f"report.json leakage_power_mw           {report['leakage_power_mw']:9.3f} mW"]
-    write_table("baseline_power.txt", "Power by unit and group on the workload activity", command, lines)
+    write_table(f"{prefix}_power.txt", "Power by unit and group on the workload activity", command, lines)
 
     # Area table
     kind_order = ["flop", "enable mux", "arithmetic", "synthesis buf/inv", "logic", "repair", "hold", "clock",
@@ -663,7 +680,7 @@ def main():
         cells[unit][kind] += 1
     logic_area = sum(area[unit][kind] for unit in area for kind in kind_order)
     logic_cells = sum(cells[unit][kind] for unit in cells for kind in kind_order)
-    lines = [f"# run: {build.show(build.signoff / 'layout/final.odb')} (sign-off export of {build.show(build.results / 'eco1/6_final.odb')}); areas are LEF master areas in um2",
+    lines = [f"# run: {build.show(build.signoff / 'layout/final.odb')} (sign-off export of {build.show(build.results / build.variant / '6_final.odb')}); areas are LEF master areas in um2",
              "# flop: DFF*, SDF*, DLL* (scan flops and the lockup latch included)",
              "# enable mux: logic cells on a path from a flop's own QN to its D within six cells, where one or two select values make D equal Q",
              "# arithmetic: FA*, HA*, XOR*, XNOR*, MAJ* cells",
@@ -732,7 +749,7 @@ def main():
         lines.append(f"{inst:40s} {net.master(inst):22s} {net.cells[inst][1]:6.3f} um2 {mw(power[inst][3]):>7s} mW, output drives {fanout} pins")
     if logic_cells != report["placed_cells"] or abs(logic_area - report["cell_area_um2"]) > 0.05:
         fail(f"cell area {logic_area:.2f} um2 over {logic_cells} cells is not report.json's")
-    write_table("baseline_area.txt", "Cells and area by unit and kind", command, lines)
+    write_table(f"{prefix}_area.txt", "Cells and area by unit and kind", command, lines)
 
     # Hold buffers
     causes = hold_chains(net)
@@ -775,8 +792,8 @@ def main():
               f"base/3_place.odb   {len(stages['3_place']):6d}",
               f"base/4_cts.odb     {len(stages['4_cts']):6d}   4_1_cts.log 'Inserted N hold buffers': {logs['4_1_cts']}",
               f"base/5_1_grt.odb   {len(stages['5_1_grt']):6d}   5_1_grt.log 'Inserted N hold buffers': {logs['5_1_grt']}",
-              f"eco1 final.odb     {len(causes):6d}"]
-    write_table("baseline_hold.txt", "Hold buffers by cause and stage", command, lines)
+              f"{build.variant + ' final.odb':19s}{len(causes):6d}"]
+    write_table(f"{prefix}_hold.txt", "Hold buffers by cause and stage", command, lines)
 
     # Clock tree
     insertion = {}
@@ -797,14 +814,16 @@ def main():
                 sram_sinks[branch] += 1
             elif is_register(net.master(inst)):
                 flop_sinks[branch] += 1
-    gates = sorted(inst for inst in branch_of if net.master(inst).startswith("ICG"))
+    gates = sorted((inst for inst in branch_of if net.master(inst).startswith("ICG")),
+                   key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
     for gate in gates:
         gate_sinks[branch_of[gate]] += 1
     ungated_mean = insertion.get(("core_clk", "ungated"))
+    width = max([40] + [len(gate.replace("/u_clock_gate/u_icg", "").replace("/u_icg", "")) for gate in gates])
     lines = [f"# run: {build.show(build.signoff / 'layout/final.odb')}, power from {build.show(build.signoff / 'power/instances.tsv')}",
              f"# branch: the clock buffers and inverters below one ICG (gated) or below the port before any ICG (ungated tree)",
              f"# the ICG itself is listed on its own branch; insertion means at SS from {build.show(build.clocks)} (flow extraction, func mode)",
-             "", f"{'branch':40s} {'buffers':>7s} {'area (um2)':>10s} {'power (mW)':>10s} {'ICG (mW)':>9s} {'flops':>6s} {'SRAM clk':>8s} {'mean ins. (ps)':>14s} {'vs ungated':>10s}"]
+             "", f"{'branch':{width}s} {'buffers':>7s} {'area (um2)':>10s} {'power (mW)':>10s} {'ICG (mW)':>9s} {'flops':>6s} {'SRAM clk':>8s} {'mean ins. (ps)':>14s} {'vs ungated':>10s}"]
     total = collections.defaultdict(float)
     for branch in ["core_clk", "axi_clk"] + gates:
         buffers = [inst for inst in members[branch] if not net.master(inst).startswith("ICG")]
@@ -818,7 +837,7 @@ def main():
             mean = insertion.get((clock, branch.replace("/u_icg", "")))
         shown = f"{mean:14.1f}" if mean is not None else f"{'not measured':>14s}"
         delta = f"{mean - ungated_mean:+10.1f}" if mean is not None and ungated_mean is not None and branch in gates else f"{'--':>10s}"
-        lines.append(f"{label:40s} {len(buffers):7d} {sum(net.cells[i][1] for i in buffers):10.1f} {mw(buffer_power):>10s} "
+        lines.append(f"{label:{width}s} {len(buffers):7d} {sum(net.cells[i][1] for i in buffers):10.1f} {mw(buffer_power):>10s} "
                      f"{mw(gate_power) if branch in gates else '--':>9s} {flop_sinks[branch]:6d} {sram_sinks[branch]:8d} {shown} {delta}")
         side = "gated" if branch in gates else "ungated"
         total[f"{side} buffers"] += len(buffers)
@@ -831,7 +850,7 @@ def main():
               f"{'ungated trees':24s} {int(total['ungated buffers']):6d} buffers {mw(total['ungated power']):>8s} mW {'':16s} {int(total['ungated flops']):6d} flops {int(total['ungated srams']):2d} SRAM clk",
               f"{'clock network':24s} {len(branch_of):6d} cells   {mw(clock_power):>8s} mW; report.json clock_power_mw {report['clock_power_mw']:.3f} mW",
               f"clock-named cells off the clock nets: {len(other)} ({', '.join(sorted(other)[:5])}{', ...' if len(other) > 5 else ''})"]
-    write_table("baseline_clock.txt", "Clock tree by branch", command, lines)
+    write_table(f"{prefix}_clock.txt", "Clock tree by branch", command, lines)
 
     # Enable banks
     rows = []
@@ -876,8 +895,8 @@ def main():
               f"{len(found & set(enable_named))}; found among the other flops: {len(found - set(enable_named))}"]
     if not measured:
         lines.append(f"clock pin power not measured: the register power session did not finish")
-    write_table("baseline_enable.txt", "Enable flops by bank", command, lines)
-    print(f"recovery_breakdown: wrote {len(list(OUT.glob('baseline_*.txt')))} tables in runs/recovery")
+    write_table(f"{prefix}_enable.txt", "Enable flops by bank", command, lines)
+    print(f"recovery_breakdown: wrote {len(list(OUT.glob(f'{prefix}_*.txt')))} tables in runs/recovery")
 
 
 if __name__ == "__main__":

@@ -7,7 +7,6 @@
 # RECOVERY_MODE=registers writes each register's power on the sign-off
 # activity twice: as signed off, and with every pin but CLK held still.
 
-set_thread_count 4
 set out [open $::env(RECOVERY_OUT) w]
 
 proc plain {name} {
