@@ -298,8 +298,9 @@ is about three times the 50,000-cell estimate (README).
        ``bench``); unit bench ``tests/unit/gated_banks`` checks each gated bank cycle by
        cycle and fails on registered-enable mutants of ``session_state`` and
        ``event_counters``, which the locked bench does not catch for the session lines;
-       netlists: gatesim and ``scripts/reset_x.sh`` on the first 2.0 route
-     - passed on RTL; netlists open
+       netlists: gatesim (22 of 22) and ``scripts/reset_x.sh`` on both netlists of the first
+       2.0 route (``runs/recovery.rst`` section 4)
+     - passed (RTL and the development run's netlists)
    * - R2-2
      - Dropping the 40 ps input hold margin is not shown safe by an RC fit: the fit removes
        the mean wire error, not the scatter per endpoint
@@ -308,9 +309,10 @@ is about three times the 50,000-cell estimate (README).
        fitted RC against sign-off's slack, both modes, SS and FF, worst kept: 15.4 ps after
        the tree, 17.7 ps after global route, so 18 ps (``flow/uhuru_sync.sdc``)
      - ``scripts/hold_margin.tcl`` and ``scripts/hold_margin.py`` on the 1.2 build
-       (``runs/recovery/hold_margin_summary.txt``); sign-off hold at SS and FF on the first
-       2.0 route
-     - comparison done; route open
+       (``runs/recovery/hold_margin_summary.txt``); sign-off hold on the first 2.0 route:
+       +33.5 ps at SS and +12.0 ps at FF in both modes, input-port hold cells 978 -> 170
+       (``runs/recovery.rst`` sections 3.3 and 4)
+     - passed (development run)
    * - H-10
      - Generated files and committed scripts name absolute paths of the build machine: the
        hand-off SDC headers name the databases by absolute path, and

@@ -10,11 +10,13 @@ ns). Sign-off records the worst path at each endpoint; a group's sign-off
 figure is the worst of those records with a start (inputs) or an end
 (outputs) on the group's ports, and the read-back's "recorded" figure is
 found the same way. Each group and check passes when the read-back's
-recorded slack is within the reference pin's offset plus 2 ps of sign-off's,
-on either side (the offset is the larger of the pin's early and late
-arrival against the means of all registers' early and late arrivals, at
-that mode and corner), and when its worst slack over all the group's paths
-("group") is at least 0. A group that has paths in one and none in the other
+recorded slack is within the pin offset plus 2 ps of sign-off's, on either
+side, and when its worst slack over all the group's paths ("group") is at
+least 0. Sign-off counts the budgets from a register pin of its own choice
+(the -reference_pin of its session, in sta.tsv), so the pin offset is the
+larger of the early and the late arrival difference between that pin and the
+SDC's reference pin, from the view session's arrivals of the same mode and
+corner (sdc/arrival_MODE_CORNER.txt beside REFERENCE_TXT). A group that has paths in one and none in the other
 fails. Every register must have a rising clock arrival.
 
 model: the model read-back (scripts/views_check.tcl) against the flat
@@ -93,9 +95,10 @@ def read_readback(path):
 
 
 def read_signoff(path):
-    """{(group, check): worst slack in ps} from sign-off's sta.tsv."""
+    """{(group, check): worst slack in ps} and {clock: reference pin} from sign-off's sta.tsv."""
     patterns = {g: re.compile(f"^{p}$") for g, p in GROUPS.items()}
     worst = {}
+    pins = {}
     count = 0
     try:
         stream = open(path)
@@ -104,6 +107,12 @@ def read_signoff(path):
     with stream:
         for line in stream:
             words = line.rstrip("\n").split("\t")
+            if words[:2] == ["sdc", "set_input_delay"] and "-reference_pin" in words:
+                clock = words[words.index("-clock") + 1].removeprefix("clocks:")
+                pin = words[words.index("-reference_pin") + 1].removeprefix("pins:")
+                if pins.setdefault(clock, pin) != pin:
+                    raise JudgeError(f"{path}: two reference pins for {clock}")
+                continue
             if words[0] != "slack":
                 continue
             if len(words) != 7 or words[1] not in ("max", "min"):
@@ -119,7 +128,53 @@ def read_signoff(path):
                     worst[key] = min(slack, worst.get(key, slack))
     if count == 0:
         raise JudgeError(f"{path}: no slack line")
-    return worst
+    if not pins:
+        raise JudgeError(f"{path}: no reference pin")
+    return worst, pins
+
+
+def read_arrivals(path):
+    """{pin: (early, late) in ps} from a view session's arrival file."""
+    arrivals = {}
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise JudgeError(f"cannot read {path}: {error}")
+    with stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] == "register" and len(words) == 6:
+                arrivals[words[2]] = (float(words[3]), float(words[4]))
+    if not arrivals:
+        raise JudgeError(f"{path}: no register arrival")
+    return arrivals
+
+
+def read_reference_pins(path):
+    """{clock: the SDC's reference pin} from reference.txt."""
+    pins = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 3 and words[0] == "reference":
+                pins[words[1]] = words[2]
+    return pins
+
+
+def pin_offsets(reference_path, mode, corner, signoff_pins):
+    """{clock: larger of the early and late arrival difference, SDC pin against sign-off's pin}"""
+    import os
+    arrivals = read_arrivals(os.path.join(os.path.dirname(reference_path), f"arrival_{mode}_{corner}.txt"))
+    offsets = {}
+    for clock, pin in read_reference_pins(reference_path).items():
+        theirs = signoff_pins.get(clock)
+        if theirs is None:
+            raise JudgeError(f"sign-off names no reference pin for {clock}")
+        if pin not in arrivals or theirs not in arrivals:
+            raise JudgeError(f"no arrival for {pin if pin not in arrivals else theirs}")
+        offsets[clock] = max(abs(arrivals[pin][0] - arrivals[theirs][0]),
+                             abs(arrivals[pin][1] - arrivals[theirs][1]))
+    return offsets
 
 
 def read_reference(path):
@@ -143,7 +198,7 @@ def read_reference(path):
     return offsets
 
 
-def judge(kind, subject, against, offsets):
+def judge(kind, subject, against, offsets, pin_offset_of=None):
     mode, corner = subject["mode"], subject["corner"]
     lines = []
     failures = 0
@@ -170,6 +225,8 @@ def judge(kind, subject, against, offsets):
         if offset is None:
             raise JudgeError(f"no offset for {mode} {corner} {clock_of(group)}")
         pin_offset = max(abs(offset[1]), abs(offset[2]))
+        if kind == "flat":
+            pin_offset = pin_offset_of[clock_of(group)]
         label = f"{mode} {CORNER_NAME[corner]} {group:10s} {check:5s}"
         if key not in subject["groups"]:
             verdict(False, f"{label}: not reported by the read-back")
@@ -206,9 +263,14 @@ def main(argv):
     kind, subject_path, against_path, reference_path = argv[1:]
     try:
         subject = read_readback(subject_path)
-        against = read_signoff(against_path) if kind == "flat" else read_readback(against_path)
         offsets = read_reference(reference_path)
-        lines, failures = judge(kind, subject, against, offsets)
+        if kind == "flat":
+            against, signoff_pins = read_signoff(against_path)
+            pin_offset_of = pin_offsets(reference_path, subject["mode"], subject["corner"], signoff_pins)
+            lines, failures = judge(kind, subject, against, offsets, pin_offset_of)
+        else:
+            against = read_readback(against_path)
+            lines, failures = judge(kind, subject, against, offsets)
     except JudgeError as error:
         print(f"readback_judge: error: {error}")
         return 1

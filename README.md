@@ -46,7 +46,7 @@ development run after the timing ECO; a script name means `make measure` on that
 | of it: clock network, registers, combinational, SRAMs, leakage | (figures) | 11.5, 14.8, 27.1, 29.4, 1.4 mW | 8.5, 12.8, 22.9, 29.4, 1.4 mW | signoff `power` |
 | Standard-cell area | at most 17,000 um2 (locked goal) | 18,716 um2 | **16,689 um2** | signoff `goals` |
 | Placed cells, synthesised cells | tracked | 149,826, 146,509 | 125,644, 123,904 | signoff `placement`, `size` |
-| Hold cells | tracked | 5,339 (389 um2) | see `runs/recovery.rst` | `scripts/recovery_breakdown.py` |
+| Hold cells | tracked | 5,339 (389 um2) | 2,324 (232 um2) | `scripts/recovery_breakdown.py` |
 | Setup, func, SS / TT / FF | at least 0 | +16.4 / +145.4 / +204.2 ps | +8.5 / +132.1 / +198.8 ps | signoff `slack` |
 | Setup, shift, SS / TT / FF | at least 0 | +4,798.5 / +4,846.6 / +4,868.2 ps | +4,803.6 / +4,858.6 / +4,885.9 ps | signoff `slack` |
 | Hold, both modes, SS / TT / FF | at least 0 | +27.1 / +17.2 / +8.8 ps | +33.5 / +21.1 / +12.0 ps | signoff `slack` |
@@ -89,6 +89,9 @@ Closed:
   swap and stitching by clock gate, clock tree hooks with the branch and `axi_clk` balance,
   useful skew after global route, and the timing ECO stage on the routed database.
 - Functional ECO stage (`make eco ECO=eco/NAME`), ready for the next ECO on the 2.0 database.
+- Views of 2.0 on the development build: GDS, LEF (M7 check passes), netlist, SPEF, per-mode
+  SDC files, func and shift models at SS and FF; the flat read-back passes in both modes at
+  both corners, judged against sign-off's own reference pin (`scripts/readback_judge.py`).
 - H-10: generated SDC headers name paths relative to the repository, and
   `runs/views_1_2/h8_sram_pins.tcl` runs from a checkout.
 - The project's own checks, each seen to fail once on a bad input
@@ -101,10 +104,10 @@ Open:
   views` and `signoff run signoff/uhuru_sync.toml --release` on that build). The figures above
   are the development run's and will be replaced by the release run's; `doc/integration.rst`
   keeps 1.2's figures until then.
-- Views of 2.0: built on the development build (`runs/recovery.rst` section 5); the model
-  read-back agreement rows stay listed in `signoff/pending` (`views:judge_model_*`), with the
-  cause of 1.2 (`write_timing_model` leaves the session's derates out). No fourth attempt was
-  made.
+- Model read-back of the views: on the development build `make views` passes apart from the
+  model read-back agreement (up to +58.6 ps at SS), which stays listed in `signoff/pending`
+  (`views:judge_model_*`) with 1.2's cause (`write_timing_model` leaves the session's derates
+  out). No fourth attempt was made (`runs/recovery.rst` section 5).
 - The locked bench does not catch a session-entry gate whose enable is registered (a line
   written one edge late is read no earlier than the next measurement); `tests/unit/gated_banks`
   covers it.
