@@ -48,7 +48,7 @@ release run 1.2      b0f2178  eco route  +16.4         0         +8.8 FF   --   
 2.0 B global route   1d97305  grt        +10.4 (flow)  0         +15 flow  0       --                --         ``recovery.rst``
 2.0 B routed         1d97305  route      -4.1          -22.0     +12.0 FF  0       0 (48,846)        16,689     ``recovery.rst``
 2.0 B timing ECO     38b21b0  eco route  +8.5          0         +12.0 FF  --      0 (48,846)        16,689     ``recovery.rst``
-views 2.0 (dev)      15629cc  views      --            --        --        --      --                --         ``recovery.rst``
+views 2.0 (dev)      adb1c26  views      --            --        --        --      --                --         ``recovery.rst``
 ===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC

@@ -111,8 +111,10 @@ Open:
 - The locked bench does not catch a session-entry gate whose enable is registered (a line
   written one edge late is read no earlier than the next measurement); `tests/unit/gated_banks`
   covers it.
-- The timing ECO stage swaps VT only. On the two slew nets (a 129 um net from a `BUFx3` repair
-  buffer) the swap left 317.4 ps in the flow's view against the 320 ps limit; sign-off passed.
+- The timing ECO stage swaps VT only. On the worst slew net (129 um from a `BUFx3` repair
+  buffer) the swap left 317.4 ps in the flow's view and 319.0 ps in sign-off's, 1.0 ps under
+  the 320 ps limit. A repeater on that net would need a placement and a reroute, which the
+  stage does not do.
 - One SPEF: the kit provides one extraction rule file (`doc/integration.rst` section 9).
 - Mutant 16 (`reserved_q[1]` stuck at 0) survives: two reservations are never outstanding
   (`doc/specification.rst` section 5.5).
@@ -135,8 +137,8 @@ signoff` and then `make views` (releases 1.1 and 1.2: `make -o route -o eco1 vie
 on: `make -o route views`), alone on the machine. Each commit's README names the commands of
 that commit.
 
-CI: `.ci/run` on a clean clone of `1d97305` with an empty HOME passed in 12 min 57 s; on
-`2c75610` (ECO 1 in the RTL) in 21 min 32 s.
+CI: `.ci/run` on a clean clone with an empty HOME passed on `38b21b0` in 9 min 31 s, on
+`1d97305` in 12 min 57 s and on `2c75610` (ECO 1 in the RTL) in 21 min 32 s.
 
 `runs/signoff.csv` holds the recorded figures under each configuration's name: `uhuru_sync`
 (the 2.0 development run) and `uhuru_sync_eco1` (1.1 and 1.2). The `record` check and
