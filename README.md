@@ -43,7 +43,7 @@ development run after the timing ECO; a script name means `make measure` on that
 | Target | Bound | 1.2 | 2.0 (dev) | Run |
 |---|---|---|---|---|
 | Power on the workload, TT | at most 79.0 mW (locked goal) | 83.2 mW | **73.7 mW** | signoff `power`, `goals` |
-| of it: clock network, registers, combinational, SRAMs, leakage | (figures) | 11.5, 14.8, 27.1, 29.4, 1.4 mW | 8.5, 12.8, 22.9, 29.4, 1.4 mW | signoff `power` |
+| of it: clock network, registers, combinational, SRAMs, leakage | (figures) | 11.5, 14.8, 27.1, 28.4, 1.4 mW | 8.5, 12.8, 22.5, 28.4, 1.4 mW | `scripts/recovery_breakdown.py` on signoff `power` |
 | Standard-cell area | at most 17,000 um2 (locked goal) | 18,716 um2 | **16,689 um2** | signoff `goals` |
 | Placed cells, synthesised cells | tracked | 149,826, 146,509 | 125,644, 123,904 | signoff `placement`, `size` |
 | Hold cells | tracked | 5,339 (389 um2) | 2,324 (232 um2) | `scripts/recovery_breakdown.py` |
