@@ -12,6 +12,7 @@ copy; the script exits non-zero otherwise.
 
 import cmath
 import math
+from fractions import Fraction
 import os
 import random
 import sys
@@ -24,6 +25,10 @@ CORDIC_GAIN = math.prod(math.sqrt(1.0 + 2.0 ** (-2 * i)) for i in range(16))
 # Bounds, in binary-angle units (2^16 a turn)
 LINE_BOUND = 1.0
 SLIP_BOUND = 256.0
+# Slope against the exact quotient: the 10-bit floor plus 2^-15 of the residual
+# slope b' for the reciprocals (each within 2^-17.8) and the 31-bit truncations
+QUOTIENT_FLOOR = 1.0 / 1024
+QUOTIENT_RELATIVE = 2.0 ** -15
 RAMP_AMPLITUDE = 20000.0
 
 
@@ -94,6 +99,13 @@ FAULTS = {
          '                ch["slope_full"] = wrap(angles[k][own] - angles[k - 1][own], 16) * 4')]),
     "first_step": lambda: load_model("fault_zero_seed", [
         ("        seed_known = False\n", "        seed_known = True\n")]),
+    "zero_term": lambda: load_model("fault_zero_term_exponent", [
+        ('    exponents = [e for m, e in terms if m != 0]\n',
+         '    exponents = [e for m, e in terms]\n'),
+        ('        if m != 0:\n'
+         '            total += m >> min(e_max - e, 63)',
+         '        if True:\n'
+         '            total += m >> min(e_max - e, 63)')]),
     "start": lambda: load_model("fault_start_faded", [
         ('            elif not ch["started"]:\n'
          '                if not faded[c]:',
@@ -362,6 +374,108 @@ def test_start(model):
     return slips == 0, figure
 
 
+def exact_sums(chains):
+    """sum(Nc/S0) and sum(D/S0) over chains with S0 > 0, exactly."""
+    numerator = Fraction(0)
+    denominator = Fraction(0)
+    for ch in chains:
+        if ch["S0"]:
+            numerator += Fraction(ch["S0"] * ch["P1"] - ch["S1"] * ch["P0"], ch["S0"])
+            denominator += Fraction(ch["S0"] * ch["S2"] - ch["S1"] * ch["S1"], ch["S0"])
+    return numerator, denominator
+
+
+def quotient_error(model, angles, weights, settings, seed_line):
+    """Distance of solve()'s slope from the exact quotient of the same sums, over its bound.
+
+    None when the exact Y sum is 0 (a true degenerate fit, also when the seed is unknown).
+    """
+    chains, seed_known, seed_int = model.track_and_accumulate(angles, weights, settings, seed_line)
+    degenerate, slope, _ = model.solve(chains, seed_known, seed_int, settings["ref_chain"])
+    numerator, denominator = exact_sums(chains)
+    if not seed_known or chains[settings["ref_chain"]]["S0"] == 0 or denominator == 0:
+        return None
+    if degenerate:
+        raise AssertionError("degenerate fit with a positive Y sum")
+    residual = float(numerator / denominator)
+    error = abs(slope / 1024.0 - (seed_int + residual))
+    return error / (QUOTIENT_FLOOR + QUOTIENT_RELATIVE * abs(residual))
+
+
+def front_end(model, beats, settings):
+    """Angles and weights of each tone and chain, as the block forms them."""
+    angles = []
+    weights = []
+    for tdata in beats:
+        row_a = []
+        row_w = []
+        for i_val, q_val in model.unpack_beat(tdata):
+            angle, magnitude = model.cordic(i_val, q_val)
+            row_a.append(angle)
+            row_w.append(model.weight_of(magnitude, settings["weight_shift"]))
+        angles.append(row_a)
+        weights.append(row_w)
+    return angles, weights
+
+
+def test_single_tone_chain(model):
+    """A chain with one weighted tone adds nothing: slope equals the exact quotient."""
+    errors = []
+    # Session slope 0 from a flat measurement, then chain 0 on tones 3 and 4, chain 1 on tone 6
+    for theta in (0, 1234, 5000, 20000, 33000, 40000, 60001):
+        block = model.Block()
+        block.measure([model.pack_beat([(12000, 5000)] * 4)] * 16, 5)
+        seed_line = block.sessions[5]["slope"]
+        beats = []
+        for k in range(8):
+            samples = [(0, 0)] * 4
+            if k in (3, 4):
+                phase = (theta + 100 * (k - 3)) * 2 * math.pi / TURN
+                samples[0] = (to_s16(700 * math.cos(phase)), to_s16(700 * math.sin(phase)))
+            if k == 6:
+                samples[1] = (700, 0)
+            beats.append(model.pack_beat(samples))
+        angles, weights = front_end(model, beats, block.settings)
+        errors.append(quotient_error(model, angles, weights, block.settings, seed_line))
+    # FADE_THRESH 1 to 3, session slope 0: reference chain on two tones, the others on one each
+    for fade in (1, 2, 3):
+        for single in ((63, 2, 3), (63, 5, 4), (3, 3, 3)):
+            settings = dict(model.SETTINGS_RESET, fade_thresh=fade)
+            angles = [[0] * 4 for _ in range(64)]
+            weights = [[0] * 4 for _ in range(64)]
+            angles[10][0], angles[11][0] = 5000, 5100
+            weights[10][0] = weights[11][0] = fade
+            for c, (tone, weight) in enumerate(zip((20, 30, 40), single), start=1):
+                angles[tone][c] = 1000 * c
+                weights[tone][c] = weight
+            errors.append(quotient_error(model, angles, weights, settings, 0))
+    # Low SNR: every chain on 2 to 4 adjacent tones, one chain on a single tone
+    rng = random.Random(16)
+    for _ in range(60):
+        n_tones = rng.randrange(300, 513)
+        settings = dict(model.SETTINGS_RESET, ref_chain=rng.randrange(4))
+        single = rng.choice([c for c in range(4) if c != settings["ref_chain"]])
+        slope = rng.uniform(-3000, 3000)
+        angles = [[0] * 4 for _ in range(n_tones)]
+        weights = [[0] * 4 for _ in range(n_tones)]
+        for c in range(4):
+            width = 1 if c == single else rng.randrange(2, 5)
+            first = rng.randrange(n_tones - width)
+            offset = rng.uniform(0, TURN)
+            for k in range(first, first + width):
+                phase = offset + slope * k + rng.gauss(0, 2000)
+                angles[k][c] = int(math.floor(phase)) % TURN
+                weights[k][c] = rng.randrange(4, 64)
+        seed_line = int(slope * 1024) + rng.randrange(-50000, 50001) if rng.random() < 0.5 else None
+        errors.append(quotient_error(model, angles, weights, settings, seed_line))
+    judged = [error for error in errors if error is not None]
+    worst = max(judged)
+    figure = (f"{len(judged)} measurements with a one-tone chain ({len(errors) - len(judged)} with "
+              f"Y sum 0 not judged), largest slope error {worst:.3f} of the bound "
+              f"(2^-10 units a tone plus 2^-15 of the residual slope) from the exact quotient")
+    return worst <= 1.0 and len(judged) >= 60, figure
+
+
 TESTS = [
     ("ramp_residual", test_ramp, "ramp"),
     ("fade_notches", test_fade, "fade"),
@@ -369,6 +483,7 @@ TESTS = [
     ("case_a_one_branch", test_branch, "branch"),
     ("case_b_early_notch", test_first_step, "first_step"),
     ("case_c_faded_start", test_start, "start"),
+    ("single_tone_chain", test_single_tone_chain, "zero_term"),
 ]
 
 

@@ -110,13 +110,19 @@ def shift_sat(value, shift, width):
 
 
 def align_sum(terms):
-    """Sum float terms (m, e) at the largest exponent by arithmetic right shifts."""
-    if not terms:
+    """Sum float terms (m, e) at the largest exponent of the non-zero terms.
+
+    A zero term adds nothing and sets no exponent: norm32(0) gives exponent 0,
+    which could exceed the exponents of small non-zero terms and truncate them.
+    """
+    exponents = [e for m, e in terms if m != 0]
+    if not exponents:
         return 0, 0
-    e_max = max(e for _, e in terms)
+    e_max = max(exponents)
     total = 0
     for m, e in terms:
-        total += m >> min(e_max - e, 63)
+        if m != 0:
+            total += m >> min(e_max - e, 63)
     return total, e_max
 
 

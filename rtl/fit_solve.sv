@@ -376,8 +376,9 @@ module fit_solve (
   // ==========================================================================
   // Alignment exponents
   // ==========================================================================
-  // A term's exponent is e(norm32) - n(S0) + 2, with e = 0 for a zero value.
-  // Steps 1-4 take the Y maximum, steps 5-8 the X maximum, over active chains.
+  // A term's exponent is e(norm32) - n(S0) + 2. Steps 1-4 take the Y maximum,
+  // steps 5-8 the X maximum, over the active chains' non-zero terms: a zero
+  // term (e = 0) must not set the maximum, or small terms are truncated away.
   // Steps 7-10 and 11-14 set the shift of the term accumulated one step later.
   function automatic logic signed [7:0] term_exponent(
     input logic [6:0] zeros,
@@ -394,6 +395,7 @@ module fit_solve (
   logic        [6:0] max_zeros;
   logic              max_is_zero;
   logic signed [7:0] max_candidate;
+  logic              max_counted;
   logic signed [7:0] y_max;
   logic signed [7:0] x_max;
   logic        [1:0] term_chain;
@@ -418,15 +420,17 @@ module fit_solve (
     max_candidate = term_exponent(max_zeros, max_is_zero, chain_length[max_chain]);
   end
 
+  assign max_counted = active[max_chain] && !max_is_zero;
+
   always_ff @(posedge solver_clk) begin
     if (step == 5'd1) begin
-      y_max <= active[max_chain] ? max_candidate : 8'sh80;
-    end else if (step >= 5'd2 && step <= 5'd4 && active[max_chain] && max_candidate > y_max) begin
+      y_max <= max_counted ? max_candidate : 8'sh80;
+    end else if (step >= 5'd2 && step <= 5'd4 && max_counted && max_candidate > y_max) begin
       y_max <= max_candidate;
     end
     if (step == 5'd5) begin
-      x_max <= active[max_chain] ? max_candidate : 8'sh80;
-    end else if (step >= 5'd6 && step <= 5'd8 && active[max_chain] && max_candidate > x_max) begin
+      x_max <= max_counted ? max_candidate : 8'sh80;
+    end else if (step >= 5'd6 && step <= 5'd8 && max_counted && max_candidate > x_max) begin
       x_max <= max_candidate;
     end
   end

@@ -5,7 +5,9 @@
 
 Writes one vector a line: fit_solve's inputs and the expected degenerate flag,
 slope and intercept, all in hex. Sums come from model.track_and_accumulate on
-random measurements, or are drawn directly within the accumulators' widths.
+measurements with a one-tone chain (each slope held to the exact quotient of
+its sums) and on random ones, or are drawn directly within the accumulators'
+widths.
 --corrupt flips the expected slope of vector INDEX, to show the bench fails.
 """
 
@@ -14,6 +16,7 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 import uhuru_model as model  # noqa: E402
@@ -123,6 +126,78 @@ def direct_case(rng):
 
 
 # -----------------------------------------------------------------------------
+# One-tone chains: a chain with D = 0 and Nc = 0 must not change the slope
+# -----------------------------------------------------------------------------
+def one_tone_cases(rng):
+    cases = []
+    # Chain 0 on tones 3 and 4 (100 units apart), chain 1 on tone 6, session slope 0
+    for theta in (0, 1234, 5000, 20000, 33000, 40000, 60001):
+        settings = dict(model.SETTINGS_RESET)
+        angles = [[0] * 4 for _ in range(8)]
+        weights = [[0] * 4 for _ in range(8)]
+        for k in (3, 4):
+            phase = (theta + 100 * (k - 3)) * 2 * math.pi / 65536
+            angle, magnitude = model.cordic(round(700 * math.cos(phase)), round(700 * math.sin(phase)))
+            angles[k][0] = angle
+            weights[k][0] = model.weight_of(magnitude, settings["weight_shift"])
+        angles[6][1], magnitude = model.cordic(700, 0)
+        weights[6][1] = model.weight_of(magnitude, settings["weight_shift"])
+        chains, seed_known, seed_int = model.track_and_accumulate(angles, weights, settings, 0)
+        cases.append((chains, seed_known, seed_int, 0, True, 0, rng.randrange(1 << 30)))
+    # FADE_THRESH 1 to 3: reference chain on two tones, the others on one tone each
+    for fade in (1, 2, 3):
+        for single in ((63, 2, 3), (63, 5, 4), (3, 3, 3)):
+            settings = dict(model.SETTINGS_RESET, fade_thresh=fade)
+            angles = [[0] * 4 for _ in range(64)]
+            weights = [[0] * 4 for _ in range(64)]
+            angles[10][0], angles[11][0] = 5000, 5100
+            weights[10][0] = weights[11][0] = fade
+            for c, (tone, weight) in enumerate(zip((20, 30, 40), single), start=1):
+                angles[tone][c] = 1000 * c
+                weights[tone][c] = weight
+            chains, seed_known, seed_int = model.track_and_accumulate(angles, weights, settings, 0)
+            cases.append((chains, seed_known, seed_int, 0, True, 0, rng.randrange(1 << 30)))
+    # Low SNR: every chain on 2 to 4 adjacent tones, one chain on a single tone
+    for _ in range(40):
+        n_tones = rng.randrange(300, 513)
+        settings = dict(model.SETTINGS_RESET, ref_chain=rng.randrange(4))
+        single = rng.choice([c for c in range(4) if c != settings["ref_chain"]])
+        slope = rng.uniform(-3000, 3000)
+        angles = [[0] * 4 for _ in range(n_tones)]
+        weights = [[0] * 4 for _ in range(n_tones)]
+        for c in range(4):
+            width = 1 if c == single else rng.randrange(2, 5)
+            first = rng.randrange(n_tones - width)
+            offset = rng.uniform(0, 65536)
+            for k in range(first, first + width):
+                angles[k][c] = int(math.floor(offset + slope * k + rng.gauss(0, 2000))) % 65536
+                weights[k][c] = rng.randrange(4, 64)
+        seed_line = model.sat(int(slope * 1024) + rng.randrange(-50000, 50001), 27)
+        chains, seed_known, seed_int = model.track_and_accumulate(angles, weights, settings, seed_line)
+        cases.append((chains, seed_known, seed_int, settings["ref_chain"], True, seed_line,
+                      rng.randrange(1 << 30)))
+    return cases
+
+
+def check_quotient(case, result):
+    """The model's slope against the exact quotient of the same sums (model/test_model.py bound)."""
+    chains, _, seed_int, _, _, _, _ = case
+    numerator = Fraction(0)
+    denominator = Fraction(0)
+    for ch in chains:
+        if ch["S0"]:
+            numerator += Fraction(ch["S0"] * ch["P1"] - ch["S1"] * ch["P0"], ch["S0"])
+            denominator += Fraction(ch["S0"] * ch["S2"] - ch["S1"] * ch["S1"], ch["S0"])
+    if denominator == 0:
+        raise SystemExit("gen_vectors: one-tone case with Y sum 0")
+    residual = float(numerator / denominator)
+    error = abs(result[1] / 1024.0 - (seed_int + residual))
+    if result[0] or error > 2.0 ** -10 + 2.0 ** -15 * abs(residual):
+        raise SystemExit(f"gen_vectors: model slope {result[1] / 1024.0:.4f} is off the exact "
+                         f"quotient {seed_int + residual:.4f} (degenerate {result[0]})")
+
+
+# -----------------------------------------------------------------------------
 # Expected result and packing
 # -----------------------------------------------------------------------------
 def expected(case):
@@ -180,7 +255,8 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
-    cases = []
+    directed = one_tone_cases(random.Random(args.seed + 1000))
+    cases = list(directed)
     for index in range(TRACKED_VECTORS):
         if index < 4 * len(LENGTHS):
             n_tones = LENGTHS[index % len(LENGTHS)]
@@ -194,11 +270,14 @@ def main():
     with open(args.out_file, "w") as out:
         for index, case in enumerate(cases):
             result = expected(case)
+            if index < len(directed):
+                check_quotient(case, result)
             degenerate_count += result[0]
             if index == args.corrupt:
                 result = (result[0], result[1] ^ 1, result[2])
             out.write(vector_line(case, result) + "\n")
-    print(f"gen_vectors: {len(cases)} vectors, {degenerate_count} degenerate, seed {args.seed}")
+    print(f"gen_vectors: {len(cases)} vectors ({len(directed)} with a one-tone chain), "
+          f"{degenerate_count} degenerate, seed {args.seed}")
 
 
 if __name__ == "__main__":
