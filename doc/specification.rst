@@ -148,10 +148,12 @@ reciprocals' relative error costs little absolute precision. The steps are:
 
 1. Reciprocal of each S0_c (section 4.6): r_c and n_c with 1/S0_c ~= r_c 2^-(n_c + 22).
 2. ``norm32`` of Nc_c and D_c: a 32-bit two's-complement mantissa with 31 significant bits and
-   an exponent, by truncation.
+   an exponent, by truncation; a zero value has mantissa 0.
 3. X_c = (m(Nc_c) r_c) >> 24 with exponent e(Nc_c) - n_c + 2, and Y_c likewise from D_c.
-4. The four X_c are summed at the largest exponent, each shifted right arithmetically
-   (floor) by its exponent difference; Y_c likewise.
+4. The non-zero X_c are summed at the largest of their exponents, each shifted right
+   arithmetically (floor) by its exponent difference; Y_c likewise. A zero term (D_c = 0 or
+   Nc_c = 0, as for a chain with one weighted tone) adds nothing and sets no exponent; with no
+   non-zero term the sum is 0.
 5. When the Y sum is not positive, the fit is degenerate. Otherwise the reciprocal of the Y sum
    is formed, the X sum is normalised, their product is shifted to 10 fraction bits (floor on
    right shifts, saturated at 40 bits), seed_int 2^10 is added, and the slope b is saturated to
