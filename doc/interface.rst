@@ -125,22 +125,26 @@ Bits       Field          Meaning
 * ``meas_cycles``: ``core_clk`` cycles between the first beats of consecutive measurements,
   averaged over a run of back-to-back 512-tone measurements of one session with both
   outputs always ready. Goal: at most 584.
-* ``latency_cycles``: ``core_clk`` cycles from the handshake of a measurement's TLAST beat
-  to the first cycle in which its first corrected beat is valid. Limit: at most 72.
-* ``fit_cycles``: ``core_clk`` cycles from the handshake of a measurement's TLAST beat to the
-  first cycle in which its fit record is valid.
+* ``latency_cycles``: ``core_clk`` edges from the edge that takes a measurement's TLAST beat
+  to the first edge that samples its first corrected beat valid, with ``m_axis_tready`` and
+  ``m_fit_tready`` high. Limit: at most 72, or at most 2 after the edge that takes the
+  previous measurement's last corrected beat, whichever is later.
+* ``fit_cycles``: ``core_clk`` edges from the edge that takes a measurement's TLAST beat to
+  the first edge that samples its fit record valid, with ``m_axis_tready`` and
+  ``m_fit_tready`` high.
 
 5. Reset
 ========
 
-``rst_n`` is synchronous and active low. It is registered once in each clock domain, so it
-acts one cycle of that clock after it is sampled. Both domains are always reset together,
+``rst_n`` is synchronous and active low. It is registered once in each clock domain. Both
+domains are always reset together,
 since the block has a single reset port. The minimum reset length is 4 ``axi_clk`` cycles
 (8 ``core_clk`` cycles, 8 ns).
 
-While the reset is applied and in the cycle after it is released, ``s_axis_tready``,
-``m_axis_tvalid``, ``m_fit_tvalid``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. A reset clears the
+Each of ``s_axis_tready``, ``m_axis_tvalid``, ``m_fit_tvalid``, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` is 0 from the
+first edge of its clock that samples ``rst_n`` low up to the second edge of that clock that
+samples it high. A reset clears the
 sessions, the counters, the settings (to their reset values) and every measurement in
 flight. Tones and records of an interrupted measurement are lost. After the reset no output
 beat appears until a new measurement has been received.
@@ -151,16 +155,19 @@ beat appears until a new measurement has been received.
 The register file is an AXI4-Lite slave on ``axi_clk``, with 8-bit byte addresses and
 32-bit data. Addresses are decoded on bits [7:2]. A write updates a field only when
 ``s_axil_wstrb[0]`` is 1. Writes to read-only registers and to unused addresses are ignored;
-unused addresses read 0. Both responses are always OKAY. The write address and write data
+unused addresses read 0. Bits outside the listed fields read 0 and are ignored on write. Both responses are always OKAY. The write address and write data
 channels are accepted independently, the write takes effect on the edge that accepts the
-later of the two, and a response is given then. Neither channel is accepted while a write
-response waits. One read is handled at a time, and its data is sampled on the edge that
-accepts the address. When a read and a write are accepted in the same cycle, the read returns
+later of the two, and a response is given then. A write lands on the edge on which it takes
+effect. Neither channel is accepted while a write response waits, nor on the edge that takes
+it. One read is handled at a time, and the next address is accepted at the earliest on the
+edge after the one that takes its data. A read's data is sampled on the edge that accepts
+its address. When a read and a write are accepted in the same cycle, the read returns
 the value from before the write.
 
 A settings write applies to every measurement whose first beat is accepted 8 ``core_clk``
 cycles or more after its write response. A write that lands nearer to a first beat may apply
-to that measurement or to the next one.
+to that measurement or to the next one. Settings writes reach measurements in the order
+they land. A measurement that uses a write also uses every earlier one.
 
 ===========  =================  ====  ==========  ====================================================
 Address      Name               Type  Reset       Fields
@@ -171,7 +178,8 @@ Address      Name               Type  Reset       Fields
                                                   as holding no fit; reads 0
 0x08         ``REF_CHAIN``      RW    0           [1:0] reference chain
 0x0C         ``TRACK_SHIFT``    RW    3           [2:0] tracker shift. Written values below 2 are
-                                                  stored as 2 and values above 5 as 5
+                                                  stored as 2 and values above 5 as 5. The clamp
+                                                  applies to wdata[2:0] (a write of 8 stores 2)
 0x10         ``FADE_THRESH``    RW    4           [5:0] a tone is faded when its weight is below this
 0x14         ``WEIGHT_SHIFT``   RW    8           [3:0] weight = min(63, magnitude >> WEIGHT_SHIFT)
 0x18         ``MEAS_COUNT``     RO    0           Fits completed (records produced), modulo 2^32
@@ -184,16 +192,20 @@ Address      Name               Type  Reset       Fields
                                                   16 integer bits, 4 turn bits)
 ===========  =================  ====  ==========  ====================================================
 
-``SESSION_HI`` reads 0 after a reset until the first ``SESSION_LO`` read takes a snapshot,
+While valid is 0, the slope and the ``SESSION_HI`` snapshot are undefined. ``SESSION_HI``
+reads 0 after a reset until the first ``SESSION_LO`` read takes a snapshot,
 because the snapshot register is reset with ``rst_n``. Release 1.0 had no reset on that
 register (a ``SESSION_HI`` read before any ``SESSION_LO`` read was undefined). Releases 1.1 and
 1.2 added the reset as a functional ECO on the routed database, and from 2.0 on it is part
 of the RTL.
 
 The counters count on ``core_clk``. ``MEAS_COUNT`` and ``DEGEN_COUNT`` advance when a fit
-completes and ``OVERLEN_COUNT`` when an overlength measurement is closed. A session clear
+completes and ``OVERLEN_COUNT`` when an overlength measurement is closed. A fit's session
+write (if any), its counter updates and the push of its record happen on one ``core_clk``
+edge. A read accepted on a later edge returns them. A session clear
 wins over a fit in flight: a fit of a measurement that started before the clear is not
 written to the session state, though its record and correction use it as usual. A clear that
-lands in the cycle of a first beat counts as landing before that measurement: the measurement
+lands on the edge that accepts a first beat counts as landing before that measurement: the measurement
 sees its session as holding no fit, and its fit is written. When ``enable`` falls between
-measurements, ``s_axis_tready`` falls with it.
+measurements, ``s_axis_tready`` falls with it. A first beat can still be accepted on the
+``core_clk`` edge after the one on which the write lands, and none later.

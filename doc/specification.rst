@@ -69,7 +69,8 @@ it.
 Each chain's sample is converted to an angle and a magnitude by CORDIC vectoring (function
 ``cordic``). The sample is scaled by 4 into 20-bit x and y. A sample with negative x is first
 rotated by half a turn (x, y negated, z = 2^17). Sixteen micro-rotations i = 0 to 15 follow:
-when y >= 0, x += y >> i, y -= x >> i, z += A(i); otherwise the signs are reversed. Shifts are
+when y >= 0, x += y >> i, y -= x >> i, z += A(i); otherwise the signs are reversed. x and y
+are both updated from their values before the micro-rotation. Shifts are
 arithmetic. A(i) = round(atan(2^-i) / 2 pi * 2^18) is listed in the table below.
 
 ==  =====  ==  ====  ==  ====  ==  ===
@@ -179,7 +180,7 @@ For x > 0 with n significant bits, the mantissa m = x shifted to 24 bits (trunca
 [2^23, 2^24). Its eight bits below the leading one address a table of 256 12-bit seeds,
 SEED(i) = round(2^21 / (513 + 2i)), the reciprocal of the interval's midpoint. One step then
 gives delta = 2^35 - m SEED(i) and r = SEED(i) 2^11 + ((SEED(i) delta) >> 24), limited to 2^23.
-The relative error of r is below 2^-18.
+The relative error of r is below 2^-17.8.
 
 4.7 Phasor
 ----------
@@ -525,7 +526,7 @@ Hold uncertainty                SDC, every clock                   8 ps
 On-chip variation               SDC, cells and nets                +-5% (SRAMs +-10%)
 Setup margin in repair          flow (``SETUP_SLACK_MARGIN``)      10 ps
 Hold margin in repair           flow (``HOLD_SLACK_MARGIN``)       15 ps
-Input hold, flow mode only      SDC, every input but ``scan_en``   40 ps
+Input hold, flow mode only      SDC, every input but ``scan_en``   18 ps
 Utilisation at freeze           outline                            52%
 Density                         any 20 um window, any region       at most 60%
 Latency                         72-cycle budget, 67 in the RTL     5 cycles
