@@ -449,11 +449,16 @@ clock pin, if every path that it launches keeps 10 ps more slack than the delay 
 skew, ``flow/useful_skew.tcl``). Hold into those registers is repaired after.
 
 After detailed routing, the timing ECO stage (``flow/eco_timing.tcl``) reads the routed
-database with the final report's extraction at SS and FF in func mode. Every LVT logic cell on
-a path with less than 10 ps of setup slack, and the driver of every pin within 20 ps of the
-320 ps slew limit at SS (with that driver's own driver), takes its SLVT twin, which has the same
-footprint and pins, so no wire moves. A swap that takes hold below 5 ps at either corner is
-undone. The final report and GDS are then written again.
+database with the final report's extraction at SS and FF. Every LVT logic cell on a path with
+less than 10 ps of setup slack in func mode, and the driver of every pin within 20 ps of the
+320 ps slew limit at SS together with the drivers of that driver's inputs, takes its SLVT twin,
+which has the same footprint and pins, so no wire moves. A swap is one cell on a setup path, or
+one slew pin's driver with its drivers. A swap that takes hold below 5 ps at either corner (or
+below the hold slack before the stage, where that is lower) is undone: first in func mode, then
+in shift mode on a fresh read of the routed database, where ``scan_en`` is free and the clock
+gates' SE pins are X as in the shift timing views. The swaps kept in both modes are applied once
+more and judged in func mode. The stage fails, and writes no database, when the final hold is
+below that floor in either mode. The final report and GDS are then written again.
 
 8. Interface assumptions for timing
 ===================================

@@ -1,14 +1,11 @@
 # ============================================================================
 # eco_timing.tcl : threshold-voltage swaps on the routed database
 # ============================================================================
-# Usage: flow/run.sh eco_timing   (reads 6_1_fill_route.odb, the routed
-# database as detailed routing left it, and 6_final.spef; writes 6_1_fill.odb
-# for the final report)
-#
-# LVT logic cells on paths under the setup margin, and the drivers of pins near
-# the slew limit, take their SLVT twin. The twin has the same footprint and
-# pins, so no wire changes and the extraction stays valid. A swap that takes
-# any hold endpoint at SS or FF below the hold margin is undone.
+# Usage: UHURU_ECO_PASS=swap|shift|final flow/run.sh eco_timing runs all three
+# in order. Each pass reads 6_1_fill_route.odb, the database as detailed
+# routing left it, and 6_final.spef at SS and FF; only the final pass writes
+# 6_1_fill.odb. UHURU_ECO_HOLD_FLOOR (ps) replaces a pass's hold floor, for
+# the stage's negative test only.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill_route.odb 6_1_fill.sdc
@@ -18,21 +15,46 @@ namespace eval eco_timing {
     variable hold_margin  5.0
     variable slew_limit   320.0
     variable max_rounds   6
-    variable swapped      {}
+    variable groups       {}
+    variable undone       {}
+    variable floor        0.0
 }
 
-# Sign-off's view: extracted wires at both corners, func mode, OCV
-read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
-set ::env(SIGNOFF_MODE) func
+set pass        $::env(UHURU_ECO_PASS)
+set results     $::env(RESULTS_DIR)
+set swap_file   $results/eco_timing_swaps.txt
+set shift_file  $results/eco_timing_swaps_shift.txt
+set block       [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+# Sign-off's extraction at both corners, OCV. The shift view times scan_en
+# free with the clock gates' SE pins at X, as the shift timing views do: with
+# SE at 1 OpenSTA passes no rising edge through the kit's ICG cells, and the
+# scan links into gated flops would go untimed.
+read_spef -corner slow $results/6_final.spef
+read_spef -corner fast $results/6_final.spef
+set mode [expr {$pass eq "shift" ? "shift" : "func"}]
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(UHURU_SDC)
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set icg_se_pins {}
+    foreach inst [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            lappend icg_se_pins [get_pins -of_objects $inst -filter "lib_pin_name == SE"]
+        }
+    }
+    set_logic_dc $icg_se_pins
+}
 
-set block [ord::get_db_block]
-set db    [ord::get_db]
-
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
 # The SLVT twin of an LVT logic cell, or "" (flops, gates and ties stay LVT)
 proc eco_timing::twin {inst} {
     set name [[$inst getMaster] getName]
@@ -51,104 +73,195 @@ proc eco_timing::worst_hold {} {
     return [expr {1e12 * [sta::worst_slack_cmd min]}]
 }
 
-proc eco_timing::swap {inst master} {
-    variable swapped
-    set old [$inst getMaster]
-    $inst swapMaster $master
-    lappend swapped [list $inst $old]
+proc eco_timing::worst_setup {} {
+    return [expr {1e12 * [sta::worst_slack_cmd max]}]
 }
 
-# Setup
-set hold_start [eco_timing::worst_hold]
-
-utl::info FLW 960 [format "Before: setup WNS %.1f ps, hold WNS %.1f ps." \
-    [expr {1e12 * [sta::worst_slack_cmd max]}] $hold_start]
-set hold_floor [expr {min($hold_start, $eco_timing::hold_margin)}]
-for {set round 0} {$round < $eco_timing::max_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $eco_timing::setup_target]
-    if {[llength $paths] == 0} {
-        break
+# A group is a list of instance and master names, swapped and judged as one.
+# Applied and kept when hold stays at or above the floor; undone otherwise.
+proc eco_timing::try {group} {
+    variable groups
+    variable undone
+    variable floor
+    set block [ord::get_db_block]
+    set old {}
+    foreach {name master} $group {
+        set inst [$block findInst $name]
+        lappend old $inst [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $master]
     }
-    # Cells first, since a swap invalidates the paths found
-    set cells [dict create]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {![$pin is_top_level_port]} {
-                set inst [sta::sta_to_db_inst [$pin instance]]
-                dict set cells [$inst getName] $inst
-            }
+    set hold [eco_timing::worst_hold]
+    if {$hold < $floor} {
+        foreach {inst master} $old {
+            $inst swapMaster $master
         }
+        lappend undone [list $group $hold]
+        utl::info FLW 964 [format "Undone: %s (hold %.1f ps under the floor %.1f ps)." \
+            [join $group " "] $hold $floor]
+        return 0
     }
-    set count 0
-    foreach inst [dict values $cells] {
-        set master [eco_timing::twin $inst]
-        if {$master eq ""} {
-            continue
-        }
-        set old [$inst getMaster]
-        eco_timing::swap $inst $master
-        if {[eco_timing::worst_hold] < $hold_floor} {
-            $inst swapMaster $old
-            set eco_timing::swapped [lrange $eco_timing::swapped 0 end-1]
-        } else {
-            incr count
-        }
-    }
-    utl::info FLW 961 [format "Round %d: %d paths, %d cells swapped, setup WNS %.1f ps." $round \
-        [llength $paths] $count [expr {1e12 * [sta::worst_slack_cmd max]}]]
-    if {$count == 0} {
-        break
-    }
+    lappend groups $group
+    return 1
 }
 
-# Slew
-# A design limit 20 ps under the kit's 320 ps lists the pins near it, since
-# sign-off's own extraction reads a few ps above the flow's.
-set_max_transition [expr {$eco_timing::slew_limit - 20.0}] [current_design]
-set slew_report $::env(REPORTS_DIR)/eco_timing_slew.rpt
-report_check_types -max_slew -violators -digits 1 > $slew_report
-set handle [open $slew_report]
-foreach line [split [read $handle] "\n"] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
-        continue
+# The group of an instance's twin, or {} when it has none or is swapped already
+proc eco_timing::group_of {inst} {
+    set master [eco_timing::twin $inst]
+    if {$master eq ""} {
+        return {}
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
-        continue
+    return [list [$inst getName] [$master getName]]
+}
+
+proc eco_timing::write_groups {file} {
+    variable groups
+    set handle [open $file w]
+    puts $handle "# Generated by flow/eco_timing.tcl: one swap group a line, instance and SLVT master"
+    foreach group $groups {
+        puts $handle $group
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [$driver instance]]
-        set master [eco_timing::twin $inst]
-        if {$master ne ""} {
-            eco_timing::swap $inst $master
+    close $handle
+}
+
+proc eco_timing::read_groups {file} {
+    set groups {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend groups $line
         }
-        # The driver's own input slew counts too: its driver is swapped as well
-        foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
-            foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
-                set source_inst [sta::sta_to_db_inst [$source instance]]
-                set source_master [eco_timing::twin $source_inst]
-                if {$source_master ne ""} {
-                    eco_timing::swap $source_inst $source_master
+    }
+    close $handle
+    return $groups
+}
+
+# ----------------------------------------------------------------------------
+# Hold floor
+# ----------------------------------------------------------------------------
+set hold_start  [eco_timing::worst_hold]
+set setup_start [eco_timing::worst_setup]
+set eco_timing::floor [expr {min($hold_start, $eco_timing::hold_margin)}]
+if {[info exists ::env(UHURU_ECO_HOLD_FLOOR)] && $::env(UHURU_ECO_HOLD_FLOOR) ne ""} {
+    set eco_timing::floor $::env(UHURU_ECO_HOLD_FLOOR)
+}
+utl::info FLW 960 [format "Pass %s, %s mode: setup WNS %.1f ps, hold WNS %.1f ps, hold floor %.1f ps." \
+    $pass $mode $setup_start $hold_start $eco_timing::floor]
+
+# ----------------------------------------------------------------------------
+# Pass swap: setup, then slew, in func mode
+# ----------------------------------------------------------------------------
+if {$pass eq "swap"} {
+    for {set round 0} {$round < $eco_timing::max_rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $eco_timing::setup_target]
+        if {[llength $paths] == 0} {
+            break
+        }
+        # Cells first, since a swap invalidates the paths found
+        set cells [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {![$pin is_top_level_port]} {
+                    set inst [sta::sta_to_db_inst [$pin instance]]
+                    dict set cells [$inst getName] $inst
                 }
             }
         }
-        set after [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        utl::info FLW 962 [format "%s: slew %.1f ps, driver %s now %s, slew %.1f ps" $name $slew \
-            [get_full_name $driver] [[$inst getMaster] getName] $after]
+        set count 0
+        foreach inst [dict values $cells] {
+            set group [eco_timing::group_of $inst]
+            if {$group ne ""} {
+                incr count [eco_timing::try $group]
+            }
+        }
+        utl::info FLW 961 [format "Round %d: %d paths, %d cells swapped, setup WNS %.1f ps." $round \
+            [llength $paths] $count [eco_timing::worst_setup]]
+        if {$count == 0} {
+            break
+        }
     }
+
+    # A design limit 20 ps under the kit's 320 ps lists the pins near it, since
+    # sign-off's own extraction reads a few ps above the flow's. A pin's driver
+    # and the drivers of that driver's inputs form one group.
+    set_max_transition [expr {$eco_timing::slew_limit - 20.0}] [current_design]
+    set slew_report $::env(REPORTS_DIR)/eco_timing_slew.rpt
+    report_check_types -max_slew -violators -digits 1 > $slew_report
+    set handle [open $slew_report]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set members [list [sta::sta_to_db_inst [$driver instance]]]
+            foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
+                foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                    lappend members [sta::sta_to_db_inst [$source instance]]
+                }
+            }
+            set group {}
+            foreach inst [lsort -unique $members] {
+                lappend group {*}[eco_timing::group_of $inst]
+            }
+            if {$group eq ""} {
+                set result "no cell to swap"
+            } elseif {[eco_timing::try $group]} {
+                set result "[expr {[llength $group] / 2}] cells swapped"
+            } else {
+                set result "swap undone"
+            }
+            set after [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            utl::info FLW 962 [format "%s: slew %.1f ps, driver %s, %s, slew %.1f ps" $name $slew \
+                [get_full_name $driver] $result $after]
+        }
+    }
+    close $handle
+    eco_timing::write_groups $swap_file
 }
-close $handle
+
+# ----------------------------------------------------------------------------
+# Pass shift: the swap pass's groups again, judged in shift mode
+# ----------------------------------------------------------------------------
+if {$pass eq "shift"} {
+    foreach group [eco_timing::read_groups $swap_file] {
+        eco_timing::try $group
+    }
+    eco_timing::write_groups $shift_file
+}
+
+# ----------------------------------------------------------------------------
+# Pass final: the groups kept in both modes, judged in func mode
+# ----------------------------------------------------------------------------
+if {$pass eq "final"} {
+    set eco_timing::groups [eco_timing::read_groups $shift_file]
+    set report [open $::env(REPORTS_DIR)/eco_timing.rpt w]
+    puts $report "# Generated by flow/eco_timing.tcl on 6_1_fill_route.odb"
+    foreach group $eco_timing::groups {
+        foreach {name master} $group {
+            set inst [$block findInst $name]
+            puts $report [format "%-70s %-28s -> %s" $name [[$inst getMaster] getName] $master]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+    close $report
+}
 
 set hold_end [eco_timing::worst_hold]
-utl::info FLW 963 [format "After: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps." \
-    [llength $eco_timing::swapped] [expr {1e12 * [sta::worst_slack_cmd max]}] $hold_end]
-set report [open $::env(REPORTS_DIR)/eco_timing.rpt w]
-puts $report "# Generated by flow/eco_timing.tcl on 6_1_fill_route.odb"
-foreach item $eco_timing::swapped {
-    lassign $item inst old
-    puts $report [format "%-70s %-28s -> %s" [$inst getName] [$old getName] [[$inst getMaster] getName]]
+set count 0
+foreach group $eco_timing::groups {
+    incr count [expr {[llength $group] / 2}]
 }
-close $report
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+utl::info FLW 963 [format "After pass %s: %d cells in %d groups, %d groups undone, setup WNS %.1f ps, hold WNS %.1f ps." \
+    $pass $count [llength $eco_timing::groups] [llength $eco_timing::undone] [eco_timing::worst_setup] $hold_end]
+if {$hold_end < $eco_timing::floor} {
+    utl::error FLW 965 [format "Pass %s: hold WNS %.1f ps is under the floor %.1f ps; no database written." \
+        $pass $hold_end $eco_timing::floor]
+}
+if {$pass eq "final"} {
+    orfs_write_db $results/6_1_fill.odb
+}

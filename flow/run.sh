@@ -115,13 +115,25 @@ case $stage in
     eco_timing)
         # VT swaps on the routed database, then the final report and GDS
         # again. The routed database is kept as 6_1_fill_route.odb, so the
-        # stage always starts from what detailed routing left.
+        # stage always starts from what detailed routing left. Swaps are
+        # chosen and judged in func mode, judged again in shift mode, and the
+        # survivors judged in func mode once more before the database is
+        # written. UHURU_ECO_PASSES runs a subset, for the negative test.
         export UHURU_SDC=$flow_dir/uhuru_sync.sdc
         results=$WORK_HOME/results/asap7/uhuru_sync/$FLOW_VARIANT
         if [ ! -f "$results/6_1_fill_route.odb" ] || [ "$results/5_route.odb" -nt "$results/6_1_fill_route.odb" ]; then
             cp "$results/6_1_fill.odb" "$results/6_1_fill_route.odb"
         fi
-        run_tcl "$flow_dir/eco_timing.tcl" 6_uhuru_eco_timing "$@"
+        for pass in ${UHURU_ECO_PASSES:-swap shift final}; do
+            case $pass in
+                swap)  rm -f "$results/eco_timing_swaps.txt" ;;
+                shift) rm -f "$results/eco_timing_swaps_shift.txt" ;;
+            esac
+            UHURU_ECO_PASS=$pass run_tcl "$flow_dir/eco_timing.tcl" 6_uhuru_eco_timing_$pass "$@"
+        done
+        if [ -n "${UHURU_ECO_PASSES:-}" ]; then
+            exit 0
+        fi
         orfs do-6_report "$@"
         orfs do-gds "$@"
         ;;
