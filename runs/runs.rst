@@ -49,6 +49,11 @@ release run 1.2      b0f2178  eco route  +16.4         0         +8.8 FF   --   
 2.0 B routed         1d97305  route      -4.1          -22.0     +12.0 FF  0       0 (48,846)        16,689     ``recovery.rst``
 2.0 B timing ECO     38b21b0  eco route  +8.5          0         +12.0 FF  --      0 (48,846)        16,689     ``recovery.rst``
 views 2.0 (dev)      adb1c26  views      --            --        --        --      --                --         ``recovery.rst``
+2.0 C placement      35ecfbd  placement  +18.6         0         --        --      --                16,107     ``solver_mend.rst``
+2.0 C clock tree     35ecfbd  cts        +16.5 (flow)  0         +15 flow  --      --                --         ``solver_mend.rst``
+2.0 C global route   35ecfbd  grt        +10.7 (flow)  0         +15 flow  0       --                --         ``solver_mend.rst``
+2.0 C timing ECO     107d524  eco route  +16.2         0         +7.8 FF   0       0 (48,987)        16,680     ``solver_mend.rst``
+ECO guard tests      107d524  eco route  --            --        --        --      --                --         ``solver_mend.rst``
 ===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC
@@ -58,4 +63,7 @@ record in the last column. The post-route ECO was never routed, and its record g
 figure. The views row reads the ECO 1 database of the 1.1 release build and changes no
 database; its read-back figures (flat against sign-off, model against flat) are in its record.
 The 1.2 release run rebuilt the 1.0 and ECO 1 databases from a clean clone (``make signoff``);
-its row gives the ECO 1 sign-off, equal to the ECO 1 row's.
+its row gives the ECO 1 sign-off, equal to the ECO 1 row's. Pass C's routed database was
+signed off only after its timing ECO stage, whose flow figures before the swaps are in its
+record. The ECO guard tests ran the stage on pass C's routed database with a hold floor above
+its hold and wrote no database.

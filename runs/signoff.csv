@@ -2,18 +2,18 @@ name,figure,value
 uhuru_sync,bench_fit_cycles,58
 uhuru_sync,bench_latency_cycles,67
 uhuru_sync,bench_meas_cycles,569
-uhuru_sync,cell_area_um2,16688.5
+uhuru_sync,cell_area_um2,16680.2
 uhuru_sync,core_area_um2,45562.4
 uhuru_sync,die_area_um2,47477.1
 uhuru_sync,excepted_endpoints,0
 uhuru_sync,exceptions,2
-uhuru_sync,hold_slack_ns,0.011959
+uhuru_sync,hold_slack_ns,0.007755
 uhuru_sync,period_ns,1
-uhuru_sync,power_mw,73.6647
-uhuru_sync,setup_slack_ns,0.00845
-uhuru_sync,synth_cells,123904
+uhuru_sync,power_mw,73.7117
+uhuru_sync,setup_slack_ns,0.016203
+uhuru_sync,synth_cells,123910
 uhuru_sync,timed_endpoints,43264
-uhuru_sync,wire_length_um,581435
+uhuru_sync,wire_length_um,580127
 uhuru_sync_eco1,bench_fit_cycles,58
 uhuru_sync_eco1,bench_latency_cycles,67
 uhuru_sync_eco1,bench_meas_cycles,569
