@@ -299,8 +299,9 @@ is about three times the 50,000-cell estimate (README).
        cycle and fails on registered-enable mutants of ``session_state`` and
        ``event_counters``, which the locked bench does not catch for the session lines;
        netlists: gatesim (22 of 22) and ``scripts/reset_x.sh`` on both netlists of the first
-       2.0 route (``runs/recovery.rst`` section 4)
-     - passed (RTL and the development run's netlists)
+       2.0 route (``runs/recovery.rst`` section 4) and of pass C (``runs/solver_mend.rst``
+       section 3.2)
+     - passed (RTL and the netlists of the development run and pass C)
    * - R2-2
      - Dropping the 40 ps input hold margin is not shown safe by an RC fit: the fit removes
        the mean wire error, not the scatter per endpoint
@@ -311,8 +312,9 @@ is about three times the 50,000-cell estimate (README).
      - ``scripts/hold_margin.tcl`` and ``scripts/hold_margin.py`` on the 1.2 build
        (``runs/recovery/hold_margin_summary.txt``); sign-off hold on the first 2.0 route:
        +33.5 ps at SS and +12.0 ps at FF in both modes, input-port hold cells 978 -> 170
-       (``runs/recovery.rst`` sections 3.3 and 4)
-     - passed (development run)
+       (``runs/recovery.rst`` sections 3.3 and 4); pass C: +33.1 ps at SS and +7.8 ps at FF
+       in both modes (``runs/solver_mend.rst`` section 3.2)
+     - passed (development run and pass C)
    * - H-10
      - Generated files and committed scripts name absolute paths of the build machine: the
        hand-off SDC headers name the databases by absolute path, and

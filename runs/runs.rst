@@ -54,6 +54,7 @@ views 2.0 (dev)      adb1c26  views      --            --        --        --   
 2.0 C global route   35ecfbd  grt        +10.7 (flow)  0         +15 flow  0       --                --         ``solver_mend.rst``
 2.0 C timing ECO     107d524  eco route  +16.2         0         +7.8 FF   0       0 (48,987)        16,680     ``solver_mend.rst``
 ECO guard tests      107d524  eco route  --            --        --        --      --                --         ``solver_mend.rst``
+views 2.0 C          4be679e  views      --            --        --        --      --                --         ``solver_mend.rst``
 ===================  =======  =========  ============  ========  ========  ======  ================  =========  =======================
 
 Routed rows give sign-off's figures (extracted parasitics, func mode, worst corner). The DRC

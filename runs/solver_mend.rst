@@ -224,7 +224,8 @@ The power groups of ``scripts/recovery_breakdown.py build --signoff uhuru_sync -
 --variant base --prefix pass_c_2_0`` (``runs/recovery/pass_c_2_0_*.txt``) are 8.5 mW clock
 network, 12.8 mW registers, 22.5 mW combinational, 28.4 mW SRAMs and 1.4 mW leakage.
 
-Not run on pass C: ``make views`` and ``signoff run signoff/uhuru_sync.toml --release``.
+Not run on pass C: ``signoff run signoff/uhuru_sync.toml --release``. ``make views`` ran and
+failed (section 3.4).
 
 3.3 Layout
 ~~~~~~~~~~
@@ -232,3 +233,27 @@ Not run on pass C: ``make views`` and ``signoff run signoff/uhuru_sync.toml --re
 ``runs/route_layout_2_0_c.png`` is the routing view that the flow's final report wrote after the
 timing ECO (``final_routing.webp.png``), reduced to 1,200 pixels wide with ImageMagick's
 ``convert``.
+
+3.4 Views
+~~~~~~~~~
+
+``make -o route views`` on pass C (``runs/solver_mend/views/views.log``) failed. The LEF's M7
+check passed (0 shapes on reserved tracks), every register has a rising clock arrival in each
+session, and the flat read-back passed at SS in both modes. At FF the flat read-back missed its
+tolerance (the reference pin offset plus 2 ps) on two groups in both modes, the read-back being
+more optimistic than sign-off:
+
+=========  =====  ==================  ===================  ===========  =========
+Group      Check  Read-back (func)    Sign-off (func)      Difference   Tolerance
+=========  =====  ==================  ===================  ===========  =========
+axil_in    setup  +776.2 ps           +774.2 ps            +2.0 ps      2.0 ps
+dma_ready  setup  +189.1 ps           +185.8 ps            +3.4 ps      3.1 ps
+=========  =====  ==================  ===================  ===========  =========
+
+The ``dma_ready`` figure is the path from ``m_axis_tready`` to
+``u_out/u_tone_fifo/tail_data_q[87]`` in both. The delivered SPEF is the flow's final extraction
+(``6_final.spef``), and sign-off reads its own export (``parasitics/FF.spef``, of another
+size); that difference was not traced, and the cause of the miss is not established. On the
+development run the same groups differed by +1.0 and +0.8 ps. The model read-back against the
+flat one stays a listed miss (``signoff/pending``): -4.9 to +63.2 ps at SS and -5.5 to
++36.6 ps at FF over the groups.

@@ -123,10 +123,15 @@ Open:
 - Hold at FF is +7.8 ps on pass C (+12.0 ps on the first development build): the worst path
   runs into a flop behind a tracker start gate, and the flow's 15 ps hold margin in its own
   estimate came out as 7.8 ps at sign-off.
-- Model read-back of the views: on the development build `make views` passes apart from the
-  model read-back agreement (up to +58.6 ps at SS), which stays listed in `signoff/pending`
-  (`views:judge_model_*`) with 1.2's cause (`write_timing_model` leaves the session's derates
-  out). No fourth attempt was made (`runs/recovery.rst` section 5).
+- Views of pass C: `make views` **fails**. The flat read-back at FF misses its tolerance on
+  two groups in both modes (`axil_in` setup +2.0 ps against 2.0 ps, `dma_ready` setup +3.4 ps
+  against 3.1 ps, read-back more optimistic than sign-off); the cause is not established
+  (`runs/solver_mend.rst` section 3.4). On the development build of `1d97305` the same groups
+  differed by +1.0 and +0.8 ps and passed.
+- Model read-back of the views: the model read-back agreement (pass C: up to +63.2 ps at SS)
+  stays listed in `signoff/pending` (`views:judge_model_*`) with 1.2's cause
+  (`write_timing_model` leaves the session's derates out). No fourth attempt was made
+  (`runs/recovery.rst` section 5).
 - The locked bench does not catch a session-entry gate whose enable is registered (a line
   written one edge late is read no earlier than the next measurement); `tests/unit/gated_banks`
   covers it.
