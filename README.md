@@ -161,9 +161,9 @@ signoff` and then `make views` (releases 1.1 and 1.2: `make -o route -o eco1 vie
 on: `make -o route views`), alone on the machine. Each commit's README names the commands of
 that commit.
 
-CI: `.ci/run` on a clean clone with an empty HOME passed on `44ecfee` in 10 min 0 s, on
-`38b21b0` in 9 min 31 s, on `1d97305` in 12 min 57 s and on `2c75610` (ECO 1 in the RTL) in
-21 min 32 s. Later commits change documents only.
+CI: `.ci/run` on a clean clone with an empty HOME passed on `8f05e7d` in 9 min 44 s, on
+`44ecfee` in 10 min 0 s, on `38b21b0` in 9 min 31 s, on `1d97305` in 12 min 57 s and on
+`2c75610` (ECO 1 in the RTL) in 21 min 32 s. Later commits change documents only.
 
 `runs/signoff.csv` holds the recorded figures under each configuration's name: `uhuru_sync`
 (2.0, pass C) and `uhuru_sync_eco1` (1.1 and 1.2). The `record` check and
