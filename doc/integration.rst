@@ -11,8 +11,11 @@ top needs to place, supply, clock, time and test each copy. Figures marked with 
 from the signed-off fourth routed pass (``runs/fourth_pass.rst``, sign-off run of ``make signoff``
 on a clean checkout of ``7bb46f2``) and the 1.2 views. Release 2.0 keeps the outline, pins,
 placement rules, grid, clocks, budgets and views of this datasheet. Its figures will replace
-these from the 2.0 release run; the development run's figures are in the README
-(workload power 73.7 mW, IR drop 1.96%).
+these from the 2.0 release run; pass C's figures are in the README (workload power 73.7 mW,
+IR drop 1.92%).
+
+Releases 1.0, 1.1 and 1.2 compute a wrong joint slope, or declare a fit degenerate, when a
+chain has exactly one weighted tone (``doc/specification.rst`` section 4.5; mended from 2.0 on).
 
 1. Block summary
 ================
