@@ -105,7 +105,9 @@ The stage now runs three passes, each on a fresh read of the routed database
   hold over both corners falls below the floor: 5 ps, or the hold before the pass where lower.
 * ``shift``: shift mode, with ``scan_en`` free and the clock gates' SE pins at X as in the shift
   timing views (with SE at 1 OpenSTA passes no rising edge through the kit's ICG cells). The
-  swaps kept by ``swap`` are applied again one at a time under the same test.
+  swaps kept by ``swap`` are applied again one at a time under the same test. The session also
+  keeps the flow-mode input delay of ``scan_en`` from the database's SDC, so paths from that
+  port are timed too; they can only undo more swaps than sign-off's shift mode would need.
 * ``final``: func mode. The swaps kept in both modes are applied, and only this pass writes
   ``6_1_fill.odb``.
 
